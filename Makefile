@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, flow and sign-off targets of Topi-OVL
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/topi_ovl.toml
+SIGNOFF_CORES  ?= 8
+
+.PHONY: all bench function ci-function early check-floorplan ci signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# RTL and testbench
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+
+# ----------------------------------------------------------------------------
+# Flow: synth, floorplan, place (targets in flow/flow.mk)
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK)
+
+ci: ci-function place early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/flow build/signoff

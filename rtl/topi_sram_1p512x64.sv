@@ -1,0 +1,66 @@
+// ----------------------------------------------------------------------------
+// topi_sram_1p512x64.sv
+// Single-port 512x64 SRAM macro with read capture
+// ----------------------------------------------------------------------------
+
+module topi_sram_1p512x64 #(
+  parameter logic [63:0] USED_COLUMNS = {64{1'b1}}
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Functional port
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data,
+
+  // Memory BIST port
+  input  logic        bist_enable,
+  input  logic        bist_mem_enable,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic [63:0] bist_write_data
+);
+
+  logic [63:0] macro_read_data;
+  logic        read_pending;
+
+  // Spare columns keep a constant mask of 0, so the mask pins need no hold repair
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_read_data),
+    .A_BM        (USED_COLUMNS),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_mem_enable),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (~bist_write),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // Read capture at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= bist_enable ? (bist_mem_enable & ~bist_write) : (enable & ~write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_read_data;
+    end
+  end
+
+endmodule
