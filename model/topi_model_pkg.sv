@@ -72,8 +72,8 @@ package topi_model_pkg;
     int          tile_votes  [TILE_COLUMNS];
 
     // Results of the last frame
-    int          votes       [];
-    byte unsigned alphas     [];
+    int          votes       [MAX_HEIGHT * TILE_COLUMNS];
+    logic [7:0]  alphas      [MAX_HEIGHT * MAX_WIDTH];
 
     // ------------------------------------------------------------------------
     // Construction and invalidation
@@ -91,7 +91,7 @@ package topi_model_pkg;
       invalidate();
     endfunction
 
-    // Memories keep their old words, but nothing reads them before the next frame rewrites them
+    // Clearing the entries stands in for reading them as zero. The next frame rewrites all of them.
     function void invalidate();
       state_valid = 0;
       for (int br = 0; br < BLOCK_ROWS; br++)
@@ -135,18 +135,21 @@ package topi_model_pkg;
       return (value < 0) ? -value : value;
     endfunction
 
-    function int component(logic [59:0] beat, int x, int i);
-      return int'(beat[30 * (x % 2) + 10 * i +: 10]);
-    endfunction
-
     function void load_line(int y);
-      int beat;
-      for (int x = 0; x < width; x++) begin
-        beat = y * (width / 2) + x / 2;
+      logic [59:0] prev_beat;
+      logic [59:0] next_beat;
+      logic [59:0] bg_beat;
+      for (int j = 0; j < width / 2; j++) begin
+        prev_beat = prev_beats[y * (width / 2) + j];
+        next_beat = next_beats[y * (width / 2) + j];
+        bg_beat   = bg_beats[y * (width / 2) + j];
         for (int i = 0; i < 3; i++) begin
-          prev_line[i][x] = component(prev_beats[beat], x, i);
-          next_line[i][x] = component(next_beats[beat], x, i);
-          bg_line[i][x]   = component(bg_beats[beat], x, i);
+          prev_line[i][2 * j]     = int'(prev_beat[10 * i +: 10]);
+          prev_line[i][2 * j + 1] = int'(prev_beat[30 + 10 * i +: 10]);
+          next_line[i][2 * j]     = int'(next_beat[10 * i +: 10]);
+          next_line[i][2 * j + 1] = int'(next_beat[30 + 10 * i +: 10]);
+          bg_line[i][2 * j]       = int'(bg_beat[10 * i +: 10]);
+          bg_line[i][2 * j + 1]   = int'(bg_beat[30 + 10 * i +: 10]);
         end
       end
     endfunction
@@ -285,10 +288,10 @@ package topi_model_pkg;
         last = width - 1 - range;
 
       // Sum of absolute differences
-      for (int n = 0; n < shifts; n++) begin
-        sad[n] = 0;
+      for (int d = -range; d <= range; d++) begin
+        sad[d + range] = 0;
         for (int x = first; x <= last; x++)
-          sad[n] += absolute(next_line[0][x] - prev_line[0][x - (n - range)]);
+          sad[d + range] += absolute(next_line[0][x] - prev_line[0][x - d]);
       end
 
       // Best and second best
@@ -407,20 +410,22 @@ package topi_model_pkg;
     function void run_frame(input config_t cfg,
                             input logic [59:0] prev[], input logic [59:0] next[],
                             input logic [59:0] bg[], output logic [59:0] out[]);
-      int beats;
+      config_t legal;
+      int      beats;
 
-      frame_config = legal_config(cfg);
-      width        = int'(frame_config.width);
-      height       = int'(frame_config.height);
-      segments     = width / SEGMENT_WIDTH;
-      beats        = (width / 2) * height;
-
-      out = new[beats];
+      legal = legal_config(cfg);
+      beats = int'(legal.width) / 2 * int'(legal.height);
+      out   = new[beats];
       if (prev.size() != beats || next.size() != beats || bg.size() != beats) begin
         $error("topi_model: frame of %0dx%0d needs %0d beats, got %0d, %0d, %0d",
-               width, height, beats, prev.size(), next.size(), bg.size());
+               legal.width, legal.height, beats, prev.size(), next.size(), bg.size());
         return;
       end
+
+      frame_config = legal;
+      width        = int'(legal.width);
+      height       = int'(legal.height);
+      segments     = width / SEGMENT_WIDTH;
 
       // Size change
       if (size_known && (width != previous_width || height != previous_height))
@@ -441,8 +446,6 @@ package topi_model_pkg;
       next_beats = next;
       bg_beats   = bg;
       out_beats  = new[beats];
-      votes      = new[height * segments];
-      alphas     = new[height * width];
 
       for (int y = 0; y < height; y++) begin
         load_line(y);

@@ -22,16 +22,18 @@ package topi_pkg;
     logic [2:0]  alpha_shift;
   } config_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    width:           11'd1920,
-    height:          11'd1080,
-    match_threshold: 10'd24,
-    edge_threshold:  10'd64,
-    edge_min:        7'd8,
-    vote_min:        6'd8,
-    confidence_on:   4'd2,
-    alpha_shift:     3'd2
+  // Register defaults, in field order
+  localparam config_t CONFIG_DEFAULT = {
+    11'd1920,
+    11'd1080,
+    10'd24,
+    10'd64,
+    7'd8,
+    6'd8,
+    4'd2,
+    3'd2
   };
+
 
   // Sticky stream error flags
   localparam int ERROR_PREV_TLAST  = 0;
