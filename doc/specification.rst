@@ -1,0 +1,937 @@
+======================
+Topi-OVL Specification
+======================
+
+1 Design
+========
+
+Topi-OVL is the overlay stage of a 1080p frame-rate converter that turns 50 Hz source video into
+100 Hz output. For each interpolated frame it receives co-located pixels of the previous and next
+source frames and the motion-compensated background from the motion interpolator. It finds logos,
+tickers and captions and composites them over the background, so that they stay sharp where the
+background has been interpolated.
+
+What one frame learns is carried into the next in state kept for each 8x8 block and 32x32 tile. A
+frame composites with the state written by the frame before it and rewrites that state as its rows
+complete. The per-pixel path therefore does not wait for the scroll search.
+
+The block processes two pixels a cycle at 115 MHz in IHP SG13G2 and is implemented flat as one
+sign-off level, ``topi_ovl``. The two top-level parameters in Table 1 are set at integration.
+
+.. table:: Table 1. Parameters
+
+   ================  =========  ============================================================
+   Parameter         Default    Meaning
+   ================  =========  ============================================================
+   SEARCH_SHIFTS     33         Number of horizontal shifts S of the scroll search, odd, 25
+                                to 41. The scroll range is R = (S - 1)/2 pixels per frame
+                                either way.
+
+   RING_NODE_ID      7'h1D      Node ID of the block on the register ring.
+   ================  =========  ============================================================
+
+Ports, registers and protocols are given in the Topi-OVL Interface. The RTL is not frozen yet. Cell
+counts, areas and powers in this document are plan estimates until synthesis and the flow report
+them, and the outline is fixed at RTL freeze.
+
+2 Architecture
+==============
+
+2.1 Units
+---------
+
+The units and their first cell estimates are listed in Table 2. The search is the largest unit and
+the hardest to close, and its RTL is written first.
+
+.. table:: Table 2. Units
+
+   =====================  ============================================  =======  ==============================================
+   Unit                   Modules                                       Cells    Function
+   =====================  ============================================  =======  ==============================================
+   Input buffers          ``topi_stream_in`` x3                         900      Two-beat skid buffer with registered ready
+
+   Source windows         ``topi_window`` x2                            3,500    Previous and next pixel shift registers, full
+                                                                                 colour for the pixel path and luma for the
+                                                                                 search
+
+   Scroll search          ``topi_search``, ``topi_sad`` x S,            11,000   SAD of each segment at each shift, best and
+                          ``topi_rank``                                          second best, vote
+
+   Vector select          ``topi_vector_select``                        2,500    Previous and next samples along the block's
+                                                                                 vector
+
+   Pixel tests, alpha     ``topi_pixel_test``, ``topi_alpha``           2,500    Static, scroll and edge tests, alpha recursion
+                                                                                 with two updates a cycle
+
+   Blender                ``topi_blend``                                3,300    Per-component blend, background delay
+
+   Block and tile state   ``topi_block_state``, ``topi_tile_state``     3,000    Accumulators, end-of-row updates, SRAM
+                                                                                 scheduling
+
+   Frame control, output  ``topi_frame_control``, ``topi_stream_out``   1,000    Position counters, stream checks, error flags,
+                                                                                 output buffer
+
+   Register ring          ``topi_ring_node``, ``topi_registers``,       1,800    Ring protocol, registers, apply and snapshot
+                          ``topi_config_sync``                                   handshakes
+
+   Test                   ``topi_tap``, ``topi_mbist``                  2,500    IEEE 1149.1 TAP, March C- engine over the 11
+                                                                                 SRAMs
+
+   Wrappers               ``topi_sram_*``, ``topi_clock_gate``,         200      Kit macros and cells
+                          ``topi_clock_mux``, ``topi_sync``,
+                          ``topi_reset_sync``
+
+   Total                                                                32,200
+   =====================  ============================================  =======  ==============================================
+
+The total of 32,200 cells before scan holds at S = 33. Each shift adds or removes about 300 cells,
+so the range of SEARCH_SHIFTS spans about 29,800 cells (S = 25) to 34,600 cells (S = 41). The value
+is confirmed after the first synthesis.
+
+2.2 Pipeline and latency
+------------------------
+
+The source streams lead the background. Source beats fill the windows as soon as they are offered,
+and a background beat is accepted only when the windows hold all source pixels that its two output
+pixels need, or the end of its line. From then on the background beat passes a fixed pipeline. The
+stages are given in Table 3.
+
+.. table:: Table 3. Background to output pipeline
+
+   ========================================  ======
+   Stage                                     Cycles
+   ========================================  ======
+   Input skid register                       1
+   Window read, vector select                1
+   Pixel tests                               1
+   Alpha recursion                           1
+   Overlay average, blend multiply           2
+   Blend sum and rounding                    1
+   Output register                           1
+   Total                                     8
+   ========================================  ======
+
+Background in to composited out is therefore 8 cycles, counted from the cycle of the ``s_bg``
+handshake to the cycle of the ``m_out`` handshake of the same beat, whenever ``m_out_tready`` is
+high. The limit is 16 cycles, because the output formatter aligns the stream to display timing.
+
+The search works on delayed copies of the windows and is not on this path. Its votes affect only the
+state written for the next frame.
+
+The windows, the search, the state units with their SRAM wrappers and the pixel path are clocked by
+``clk_pipe``, a gated copy of ``clk_video``. Its enable ``pipe_en`` is a register that is high when
+the two-entry output buffer can take a beat in the next cycle. When the buffer is full the whole
+datapath freezes, SRAM capture registers included, and ``m_out_tready`` drives nothing else.
+
+3 Pixel Format and Geometry
+===========================
+
+A beat carries two pixels of one line. Pixel 0 (even x) is in bits 29:0 and pixel 1 (x + 1) in bits
+59:30. A pixel holds Y in bits 9:0, Cb in bits 19:10 and Cr in bits 29:20, 10 bits each. Beat j of a
+line holds x = 2j and 2j + 1.
+
+The active width W is a multiple of 32 from 64 to 1920 pixels, and the active height H is a multiple
+of 8 from 16 to 1080 lines. A line has BPL = W/2 beats and a frame BPL x H beats.
+
+Blocks are 8x8 pixels, with block column c = x div 8 and block row br = y div 8. Tiles are 32x32
+pixels, with tile column t = x div 32 and tile row tr = y div 32. The last tile row of a frame has H
+- 32 tr lines, a multiple of 8. A 1920x1080 frame has 240 block columns, 135 block rows, 60 tile
+columns and 34 tile rows, the last of 24 lines. Segment s is the 32-pixel span of a line in tile
+column s.
+
+Window taps are clamped to their line by position, with clamp(p) = min(max(p, 0), W - 1). No output
+uses a pixel of a neighbouring line.
+
+4 Per-Pixel Function
+====================
+
+4.1 Stored state and samples
+----------------------------
+
+Frame N composites with the stored state written by frame N - 1. For the output pixel at (x, y) the
+state is the layer L and confidence C of block (br, c), and the vector v and layer TL of tile (tr,
+t). The vector is a 6-bit two's complement number. When the frame's stored state is invalid (section
+6.5), all four read as zero. The layer codes are given in Table 4.
+
+.. table:: Table 4. Layer codes
+
+   ======  ========  ============================================================
+   Code    Layer     Meaning
+   ======  ========  ============================================================
+   0       NONE      No overlay is trusted here.
+   1       STATIC    A still overlay such as a logo.
+   2       SCROLL    An overlay moving along the tile vector, such as a ticker.
+   ======  ========  ============================================================
+
+Code 3 is not written, and it cannot be read because the state becomes valid only after a frame has
+written all blocks and tiles of its size.
+
+Pf(p) and Nf(p) are the previous and next source pixels at clamp(p) on line y in full colour, and
+Yp(p) and Yn(p) are their luma. For a vector u with \|u\| <= R, let k = floor(u/2), which is an
+arithmetic shift right by one. The overlay sample along u and its luma difference D(u) are::
+
+    even u   overlay(u) = (Pf(x-k) + Nf(x+k) + 1) >> 1
+             D(u)       = 2 * |Yp(x-k) - Yn(x+k)|
+
+    odd u    overlay(u) = (Pf(x-k-1) + Pf(x-k) + Nf(x+k) + Nf(x+k+1) + 2) >> 2
+             D(u)       = |(Yp(x-k-1) + Yp(x-k)) - (Yn(x+k) + Yn(x+k+1))|
+
+    match(u) = D(u) <= 2 * match_threshold
+
+The overlay is computed for each of Y, Cb and Cr. For an odd vector each sample is the mean of its
+two nearest pixels, so a ticker moves by exactly half its vector on the interpolated frame. D(u) is
+scaled so that even and odd vectors compare against the same threshold.
+
+4.2 Pixel tests
+---------------
+
+Each pixel gets three tests::
+
+    static_t = match(0)
+    scroll_t = match(v)
+    edge_t   = |Yn(x) - Yn(clamp(x-1))| >= edge_threshold
+
+The scroll test always uses the tile vector v, also in a static block. At x = 0 the edge difference
+is zero.
+
+4.3 Target and alpha
+--------------------
+
+A static block is composited without motion, whatever its tile's vector. The effective vector, the
+overlay pixel and the alpha target are::
+
+    ve     = 0 if L = STATIC, else v
+    ov     = overlay(ve)
+    target = 255 if L != NONE and C >= confidence_on and match(ve), else 0
+
+Alpha A is 8 bits. It is 0 at the start of each line and is updated once per pixel in order of x,
+pixel 0 of a beat before pixel 1::
+
+    if target > A:  A = A + max((target - A) >> alpha_shift, 1)
+    if target < A:  A = A - max((A - target) >> alpha_shift, 1)
+
+Otherwise A is unchanged. Each pixel is blended with its updated A. The step of at least one code
+lets A reach both 0 and 255, which truncation alone would not (with alpha_shift = 4 it would stop at
+240). Both pixels of a beat are updated in one cycle, which chains two updates.
+
+4.4 Blend
+---------
+
+Each component of the output is::
+
+    A9  = A + (A >> 7)
+    out = bg + ((A9 * (ov - bg) + 128) >>> 8)
+
+The arithmetic is signed and the shift is a floor. A9 is 256 for A = 255. A = 0 gives bg and A = 255
+gives ov exactly. The result always lies between bg and ov and needs no clamp. When the stored state
+is invalid, L is NONE, alpha stays 0 and the output equals the background.
+
+5 Scroll Search
+===============
+
+For each line y, segment s and shift d from -R to R, the search computes::
+
+    SAD(s, d) = sum over x in scored(s) of |Yn(x) - Yp(x - d)|
+
+The scored set holds all 32 pixels of the segment, except that x < R is left out of the first
+segment and x > W - 1 - R out of the last. The first and last segments thus score 32 - R pixels, the
+same set at all shifts, and no partner pixel lies outside the line. Content that moves right by d
+pixels from the previous to the next frame gives Yn(x) = Yp(x - d). A vote is thus a motion in
+pixels per frame, positive to the right.
+
+From the S scores of a segment, best is the smallest and second is the second smallest value of the
+multiset, which equals best when two shifts tie. The segment votes for the shift of best only when::
+
+    2 * best < second
+
+This is the distinctiveness test of "Accelerating mobile augmented reality on a handheld platform",
+section II-C. Tied scores and flat areas never vote, and the shift chosen on a tie does not matter.
+
+Each shift has a SAD unit, which adds two absolute luma differences a cycle over the 16 beats of a
+segment. A rank tree pipelined over three of those 16 cycles gives best, its shift and second. The
+next-frame luma pair feeds all SAD units and is registered again for each group of about eight
+units. The previous-frame taps pass an equal register stage, so that the two operands stay aligned
+and no shift moves.
+
+6 State Update
+==============
+
+6.1 Tile accumulation
+---------------------
+
+The votes of segment t on the lines of one tile row are collected in a Boyer-Moore majority record
+of three fields, cand (6 bits, signed), count (6 bits) and votes (6 bits). The record is zero on the
+first line of the tile row. A line on which the segment votes, with value vote, updates it as
+follows, and a line without a vote leaves it unchanged::
+
+    votes = votes + 1
+    if count = 0:         cand = vote, count = 1
+    else if vote = cand:  count = count + 1
+    else:                 count = count - 1
+
+Between lines the record is kept in the accumulator memory at address 256 + t, with cand in bits
+5:0, count in bits 11:6, votes in bits 17:12 and zero in bits 31:18.
+
+6.2 Tile update
+---------------
+
+After the vote of the last line of a tile row, each tile of the row is updated. The old entry {vec,
+conf} is the one read from the tile memory during this frame, or zero if the state is invalid::
+
+    obs_valid = votes >= vote_min and 2 * count >= votes
+
+    if obs_valid and cand = vec:     vec' = vec,   conf' = min(conf + 1, 15)
+    else if obs_valid and conf = 0:  vec' = cand,  conf' = 1
+    else if obs_valid:               vec' = vec,   conf' = conf - 1
+    else:                            vec' = vec,   conf' = max(conf - 1, 0)
+
+    layer' = NONE    if conf' < confidence_on
+             STATIC  if conf' >= confidence_on and vec' = 0
+             SCROLL  if conf' >= confidence_on and vec' != 0
+
+The 32-bit tile entry holds vec in bits 5:0, conf in bits 9:6, layer in bits 11:10 and zero in bits
+31:12.
+
+6.3 Block accumulation
+----------------------
+
+On each line of a block row, the 8 pixels of block c on that line add to three counts::
+
+    edges   = edges   + edge_t
+    statics = statics + (edge_t and static_t)
+    scrolls = scrolls + (edge_t and scroll_t)
+
+The counts are kept between lines in the accumulator memory at address c, with edges in bits 6:0,
+statics in bits 13:7, scrolls in bits 20:14 and zero in bits 31:21. The first line of a block row
+starts from zero and ignores the word it reads. Accumulator words therefore need no validity.
+
+6.4 Block update
+----------------
+
+After the last line of a block row, each block of the row is updated. The old entry {layer, conf}
+and the layer TL of the tile that holds the block, tile (br div 4, c div 4), are the values read
+during this frame, or zero if the state is invalid::
+
+    obs = NONE
+    if edges >= edge_min:
+        if 4 * statics >= 3 * edges:                       obs = STATIC
+        else if 4 * scrolls >= 3 * edges and TL = SCROLL:  obs = SCROLL
+
+    if obs = layer:    layer' = layer,  conf' = 0 if obs = NONE, else min(conf + 1, 15)
+    else if conf = 0:  layer' = obs,    conf' = 0 if obs = NONE, else 1
+    else:              layer' = layer,  conf' = conf - 1
+
+The 6-bit block entry holds conf in bits 3:0 and layer in bits 5:4. Because the old TL is the value
+read in this frame, the order of a block update and a tile update at the same line end does not
+matter.
+
+6.5 State validity
+------------------
+
+The stored block and tile state becomes invalid in three cases:
+
+* after a video reset,
+* after a memory BIST run,
+* when a frame's configuration set has a width or height that differs from the set of the frame
+  before it, because blocks outside the old size have not been written.
+
+The first frame after that reads all state as zero and writes all blocks and tiles of its size. At
+the end of that frame the state is valid again. A video reset or BIST run during the frame leaves it
+invalid.
+
+7 Configuration
+===============
+
+7.1 Fields
+----------
+
+A configuration set holds the fields in Table 5. The register addresses and the apply sequence
+are given in the Topi-OVL Interface, sections 5 and 6.
+
+.. table:: Table 5. Configuration fields
+
+   ================  =====  ========  ======================================================
+   Field             Bits   Default   Meaning
+   ================  =====  ========  ======================================================
+   width             11     1920      Active width W
+   height            11     1080      Active height H
+   match_threshold   10     24        Luma match threshold of the static and scroll tests
+   edge_threshold    10     64        Luma step of an edge pixel
+   edge_min          7      8         Edge pixels a block needs in a row to be judged
+   vote_min          6      8         Votes a tile needs in a row to be judged
+   confidence_on     4      2         Confidence at or above which a layer is trusted
+   alpha_shift       3      2         Alpha recursion shift
+   ================  =====  ========  ======================================================
+
+Width and height are legalised to the ranges of section 3 when they are written (Topi-OVL Interface,
+section 5).
+
+7.2 One set per frame
+---------------------
+
+A frame takes the newest complete set when it starts and keeps it in a frame register until the
+frame is complete, search drain and state writes included. The windows, the search, the background
+path and the state units therefore all use the set of the frame they are working on, even though the
+sources lead the background and the search lags it. A set that is applied during a frame takes
+effect at the next frame start.
+
+7.3 Transfer from the ring domain
+---------------------------------
+
+The registers live in the ring domain and always accept writes, because the ring has no flow
+control. An apply copies them in one ring cycle into a staging set and raises a request to the video
+domain. The staging set has no reset and is loaded only when no apply is pending, so it stays
+unchanged while the video side copies it, even across a ring reset.
+
+The video domain holds two shadow sets, the newest complete set and the other one. It acknowledges
+an apply by copying the staging set into the other set in one ``clk_video`` cycle, within a few
+cycles of the request, and that set becomes the newest. An apply does not wait for a frame. When two
+applies arrive between frame starts the newer one wins, and a frame never sees a half-written set. A
+set being written in a cycle is complete from the next cycle.
+
+After a video reset the video side has no complete set, and no frame can start. It raises a copy
+request, and the ring side answers with an apply of its current registers as soon as no apply is
+pending, then acknowledges the copy request.
+
+Status returns the other way by snapshot. On request the video side copies its sticky error flags
+and frame counter into a holding register, clears the flags in the same cycle and acknowledges. An
+event in the cycle of the copy is reported by the next snapshot.
+
+Each request that crosses between domains is a four-phase level handshake through ``topi_sync`` (two
+flops). A sender raises a request only while it sees the acknowledge low. A receiver serves a
+request that is high when its reset ends, which is harmless because an apply, a copy and a snapshot
+can be repeated. Multi-bit values (the staging set, the status holding register and the BIST result)
+cross only while the handshake holds them stable.
+
+8 Frame Sequencing
+==================
+
+8.1 Between frames
+------------------
+
+Between frames each input takes beats into its two-beat buffer. A beat at the head of an input with
+``tuser`` = 0 is discarded and sets that input's discard flag. A beat with ``tuser`` = 1 waits at
+the head. After a reset or an error each input therefore drops beats until it reaches a frame start,
+and no input can run a frame ahead of the others.
+
+A frame starts when all of the following hold:
+
+* the heads of all three inputs are valid with ``tuser`` = 1,
+* a complete configuration set exists,
+* no BIST run is pending or running,
+* the previous frame is complete (section 8.3).
+
+The frame takes the newest complete set at that moment. A BIST request that reaches frame control in
+the cycle in which the other conditions are met prevents the start, and the run goes first.
+
+8.2 Lockstep
+------------
+
+Inside a frame the inputs advance in lockstep. Step k of the frame takes source beat k from the
+previous and next inputs together if k < BPL x H, and background beat k - L if 0 <= k - L < BPL x H.
+The lead L is an RTL constant of about 6 beats, at least the distance that the farthest window tap
+reaches ahead of a background beat at the largest vector. A step happens in a cycle in which all
+beats it takes are valid and the pipeline is not stalled. After the last source beat the steps go on
+without sources while the frame drains.
+
+Within a frame ``tuser`` and ``tlast`` of the inputs are checked against the position counters and
+not obeyed. Each beat is processed at its counted position, and a mismatch sets an error flag
+(Topi-OVL Interface, section 3.3). The output ``tuser`` and ``tlast`` come from the counters.
+
+8.3 Completion and barrier
+--------------------------
+
+A frame is complete when its last output beat has entered the output buffer, the search has
+delivered its last vote and all state writes of the frame have been performed. The frame counter
+then increments, and the next frame may start in the following cycle.
+
+Because a frame starts only after the previous frame's last state write, its first state read always
+sees the previous frame's state. This matters for a frame of one tile row (64x16, for example),
+whose tile row is written only at the end of the frame and read again from the start of the next.
+
+8.4 Throughput
+--------------
+
+A step takes place in each cycle of a frame when no input runs dry and ``m_out_tready`` stays high.
+A frame therefore takes BPL x H + L cycles plus the drain of the search and the state writes, which
+is tens of cycles. At 1920x1080 this is::
+
+    960 x 1080 = 1,036,800 cycles of steps, plus about 6 + tens of cycles
+
+The limit is 1,100,000 cycles, which leaves a margin of about 63,000 cycles (5.7%). The sustained
+workload measures a full-width frame of fewer lines, and its figure is projected to 1080 lines by
+pixel count. Because the projection also scales the per-frame overhead, it overstates the cycles of
+a 1080-line frame.
+
+9 Memories
+==========
+
+9.1 Organization
+----------------
+
+The state and the accumulators are held in eleven kit macros, listed in Table 6.
+
+.. table:: Table 6. Memories
+
+   ==============  ================================  =====  ==============  ========================================
+   Memory          Kit macro                         Count  Columns used    Content and address
+   ==============  ================================  =====  ==============  ========================================
+   Block state     RM_IHPSG13_1P_512x64_c2_bm_bist   8      47:0            Bank br mod 8, address 30 (br div 8) + c
+                                                                            div 8. Block c mod 8 = i at bits
+                                                                            6i+5:6i.
+
+   Tile state      RM_IHPSG13_1P_512x64_c2_bm_bist   2      11:0, 43:32     Bank tr mod 2, address 30 (tr div 2) + t
+                                                                            div 2. Tile t mod 2 = i at bits
+                                                                            32i+31:32i.
+
+   Accumulators    RM_IHPSG13_2P_512x32_c2_bm_bist   1      31:0            Block c at address c (0 to 239), tile t
+                                                                            at 256 + t (256 to 315). Write on port
+                                                                            A, read on port B.
+   ==============  ================================  =====  ==============  ========================================
+
+With 135 block rows and 34 tile rows in a 1080-line frame, each bank holds at most 17 rows of 30
+words, the highest address being 509. A read presented to a wrapper in cycle n is held in its
+capture register from cycle n + 2 until the next read completes.
+
+9.2 Substitution of the 512x48 macro
+------------------------------------
+
+The block state needs eight single-port 512x48 memories, and the kit has no such macro. The 512x64
+macro stands in, with its upper 16 columns masked off by a constant bit mask of zero. The spare
+columns are not written and their read data is not used. Each substitute is larger than a 512x48
+macro would be, and this area is included in section 12.
+
+9.3 Access schedule
+-------------------
+
+Compositing reads each block and tile word of the current row on each line. A word covers 64 pixels,
+so each bank is read once every 32 cycles. The update writes each word once, on the last line of its
+row, again once every 32 cycles. A read has priority over a write to the same bank, and the write
+waits in a one-word buffer until the next cycle without a read. On the last line of a row the
+compositing read of a word always comes before the update write of that word, because the write
+needs that line's pixels.
+
+Each accumulator address sees one read-modify-write per line. A line is at least 32 cycles long, so
+no read-modify-write overlaps another at the same address, and a read and a write of one address do
+not fall in the same cycle.
+
+9.4 SRAM timing
+---------------
+
+At the slow corner the macros' clock-to-output is 6.4 to 6.7 ns. Each read is therefore captured by
+a register placed at the macro's pins, with no logic in between. The input hold time at the pins is
+0.85 ns on the address and 1.05 to 1.22 ns on data and mask. The masks are tied to constants (1 for
+used columns, 0 for spare ones) and need no hold repair. Write data is repaired once at the root of
+each shared bus, not at each macro. The SRAM clocks arrive 0.1 to 0.3 ns ahead of the registers,
+within the skew limit, which helps both the read and the hold. Section 13 derives the margins. Note
+that the kit's fast SRAM view is characterized at -55 C, while the standard cells are characterized
+at -40 C.
+
+10 Clocks, Resets and Modes
+===========================
+
+10.1 Clocks
+-----------
+
+The three clocks in Table 7 are asynchronous to each other. Each has a setup uncertainty of
+0.26 ns and a hold uncertainty of 0.05 ns.
+
+.. table:: Table 7. Clocks
+
+   ============  ==========================  ==================================================
+   Clock         Period                      Registers
+   ============  ==========================  ==================================================
+   clk_video     8.695 ns (115 MHz), 40 ns   Pipeline, state update, frame control, BIST
+                 in shift                    engine, and the ring registers in test mode
+
+   clk_ring      40 ns (25 MHz)              Ring node, register file, ring side of the
+                                             handshakes
+
+   tck           100 ns (10 MHz)             TAP controller and its data registers
+   ============  ==========================  ==================================================
+
+10.2 Reset of one domain alone
+------------------------------
+
+Each domain has an active-low reset (``rst_video_n``, ``rst_ring_n``, ``trst_n``). It is asserted
+asynchronously and released through a two-stage ``topi_reset_sync`` in its domain. A reset ends at
+the second rising edge of its clock after the reset port rises. In test mode the reset port drives
+the registers directly. No port accepts a transfer while the logic behind it is in reset. A reset of
+one domain alone has the effects below, while the other domains keep running.
+
+Video reset.
+  The pipeline, counters, shadow sets, error flags, frame counter and BIST engine are reset, and no
+  complete set remains. ``s_*_tready`` and ``m_out_tvalid`` are low during the reset. The stored
+  state becomes invalid. After the reset the video side raises its copy request, and it serves any
+  apply request that is high at that moment. A BIST start request that is high when the reset ends
+  is acknowledged as aborted, without a run. A run in progress at the reset is abandoned.
+
+Ring reset.
+  The register file returns to its defaults, the status counters are cleared, ERRORS and
+  FRAME_COUNT read 0, and the apply and snapshot requests fall. ``ring_out_valid`` is low during the
+  reset. After it, the node forwards and decodes nothing until it has seen ``ring_in_valid`` low for
+  one cycle, so a transaction cut by the reset is not decoded from its data word. The video side
+  keeps its shadow sets and goes on. The staging set is not reset.
+
+TAP reset.
+  The controller goes to Test-Logic-Reset and its start request falls. A BIST run in progress
+  finishes and its result stays readable. The engine raises no acknowledge while the request is
+  low.
+
+10.3 Modes
+----------
+
+The block is signed off in the three modes of Table 8, each with a constraint file. The corners
+are slow_1p08V_125C for setup and hold, fast_1p32V_m40C for hold and typ_1p20V_25C for power and IR
+drop.
+
+.. table:: Table 8. Modes
+
+   ======  ==========  =========  ============================================================
+   Mode    test_mode   scan_en    Operation
+   ======  ==========  =========  ============================================================
+   func    0           0          Functional clocks at speed, BIST engine idle. The three
+                                  clocks are asynchronous groups.
+
+   shift   1           free       ``clk_video`` at 40 ns clocks all scanned registers, ring
+                                  registers included, through ``topi_clock_mux``. Shift and
+                                  capture are both timed for setup and hold, and there is no
+                                  exception between ring and video registers.
+
+   bist    0           0          Functional clocks at speed, the BIST engine owns the SRAMs.
+   ======  ==========  =========  ============================================================
+
+In shift mode only ``test_mode`` is fixed. Leaving ``scan_en`` free times the scan shift paths and
+the capture paths in the same analysis.
+
+11 Test
+=======
+
+11.1 Scan
+---------
+
+All registers on ``clk_video``, ``clk_pipe`` and ``clk_ring`` are scanned. The TAP registers are
+not. With about a fifth of the cells being flops, there are about 6,400 scan flops, which form eight
+chains whose lengths differ by at most one (about 800 flops each). Flops are swapped for scan flops
+after the floorplan and stitched by location after global placement. In the RTL ``scan_in`` is
+unused and ``scan_out`` is tied low. Clock gates are ``sg13g2_slgcp_1`` behind ``topi_clock_gate``,
+and ``scan_en`` enables them during shift.
+
+11.2 Memory BIST
+----------------
+
+The BIST engine runs March C- at 115 MHz through the SRAMs' BIST ports. A run is started from the
+TAP (Topi-OVL Interface, section 7) and proceeds as follows.
+
+#. The start request reaches the video domain through the handshake.
+#. The engine waits until the current frame is complete and the output buffer has drained, so
+   ``clk_pipe`` runs during the run. No new frame starts until the run ends. The inputs behave as between frames, so the first beat of the next frame waits at the head of its input.
+#. The engine takes the SRAMs. All memory enables are low for two cycles before and two cycles
+   after each change of ``A_BIST_EN``, as the SRAM datasheet requires.
+#. The memories are tested in four groups, one after another: block banks 0 to 2, block banks 3 to
+   5, block banks 6 and 7 with tile bank 0, and tile bank 1 with the accumulator.
+#. The engine sets done, raises the acknowledge and releases the SRAMs. The TAP lowers its request
+   and the engine lowers the acknowledge.
+
+Each group is tested on all 512 words and all columns (64, or 32 for the accumulator), spare columns
+included, with the sequence::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+For the accumulator a BIST write uses port A and a BIST read port B at the same address. A memory's
+fail bit is set when any of its reads differs from the expected value, so a fault in a spare column
+also marks the memory failed. The fail bits are numbered 0 to 7 for block banks 0 to 7, 8 and 9 for
+tile banks 0 and 1, and 10 for the accumulator. At one operation a cycle a run takes at least 4 x 10
+x 512 = 20,480 cycles, about 0.18 ms.
+
+The result (done, aborted and the fail bits) is held stable in the video domain until the next run
+starts and is read by the TAP through synchronizers, with done qualifying the rest. The stored state
+is invalid after a run. The engine tests the memories in groups to keep its power below the virus
+load (section 14).
+
+12 Floorplan
+============
+
+12.1 Size
+---------
+
+The outline is a rectangle of 1.6:1, sized for 54% utilization at the start of placement.
+Utilization is counted after the scan swap and before the clock tree, as standard-cell area plus
+macro area over core area.
+
+About a fifth of the 32,200 cells are flops, which become scan flops of 63.5 um\ :sup:`2`. The other
+cells average about 12.5 um\ :sup:`2`. The areas follow::
+
+    scan flops     6,440 x 63.5 um2                          = 0.41 mm2
+    other cells    25,760 x 12.5 um2                         = 0.32 mm2
+    cells                                                    = 0.73 mm2
+
+    1P 512x64      10 x 784.48 um x 191.34 um                = 1.501 mm2
+    2P 512x32      1 x 685.49 um x 219.77 um                 = 0.151 mm2
+    macros                                                   = 1.65 mm2
+
+    core           (0.73 + 1.65) mm2 / 0.54                  = 4.41 mm2
+    width          sqrt(4.41 mm2 x 1.6)                      = 2,656 um
+    height         2,656 um / 1.6                            = 1,660 um
+
+The core is thus about 2,650 by 1,660 um. These are plan estimates until synthesis reports the cell
+area, and the final outline is fixed at RTL freeze.
+
+12.2 Pins
+---------
+
+The streams enter on the west edge (three inputs of 64 pins, 192 in all) and the output leaves on
+the east edge (64 pins). The ring, the TAP and the scan ports are on the south edge (62 pins
+together with the video clock and reset). The clock enters at the south-east corner, from the clock
+generator beside the panel interface. Signals use Metal1 to Metal5.
+
+12.3 Regions
+------------
+
+The floorplan follows the data flow from west to east. Two macro strips run along the north and
+south edges, and a band of logic runs between them across the full width.
+
+The north strip holds two rows of three 1P macros back to back. Block banks 0 to 2 sit at the edge
+with their pins down, and block bank 3 and tile banks 0 and 1 sit below them, flipped with their
+pins up. The two rows share one channel.
+
+The south strip holds block banks 6 and 7 at the edge, flipped with their pins up, and above them
+block banks 4 and 5 and the accumulator with their pins down, sharing one channel. The south-west
+pocket, beside the narrower edge row, holds the ring and test pins and their logic. The south-east
+pocket holds the clock entry and the clock root.
+
+Each channel holds its strip's read capture registers, the shared write and address buses and the
+BIST compare. Signals leave at the channel ends and through the gaps between macros. A channel of
+about 100 um is set by the routing of the buses rather than by its cells, since six macros' capture
+registers (384 scan flops, about 0.024 mm\ :sup:`2`) fill about a tenth of it. The strip heights and
+the band follow::
+
+    north strip    2 x 191.34 um + 100 um channel            = 483 um
+    south strip    191.34 um + 219.77 um + 100 um channel    = 511 um
+    keep-out       2 x 8 um at the inner edges               =  16 um
+    band           1,660 um - 483 um - 511 um - 16 um         = 650 um
+
+The rows are 2,353 um long in the north (3 x 784.48 um), 2,254 um in the upper south row (2 x
+784.48 um + 685.49 um) and 1,569 um in the south edge row. The strips are pushed east, which leaves
+about 300 um at the west end of the north strip and about 400 um at the west end of the south strip.
+The pockets beside the south edge row share about 1,090 um.
+
+The band holds three groups. The west part, at least 1,200 um wide and next to the west pins, holds
+the input buffers, the windows, the search array and the vector select. It also reaches north and
+south past the west ends of the strips. The centre holds the pixel tests, alpha, the state update
+and frame control. The east part holds the blender, the background delay and the output buffer, next
+to the east pins.
+
+The west group is the densest and busiest region, because each window pixel fans out to all SAD
+units. It holds about 17,900 cells, about 0.41 mm\ :sup:`2` with scan. In 1,200 by 650 um of the
+band alone that is 52% local density, below the 60% held before repair, and the area past the strip
+ends lowers it further.
+
+12.4 Power grid
+---------------
+
+The grid uses Metal1 rails, horizontal Metal5 straps (about 5% of the area for each net), Metal5
+macro straps across each SRAM's Metal4 supply pins, and vertical TopMetal1 straps over everything,
+strips included (about 10% of the area for each net). Metal5 and TopMetal1 carry the current past
+the SRAM strips, which block Metal1 to Metal4. A grid with stock straps (2.2 um of TopMetal1 every
+75.6 um) gives an estimated 22 to 35 mV and is not enough.
+
+Nothing of the block is on TopMetal2, which belongs to the chip. The block's supply pins are
+TopMetal1 pads at five taps per rail, three on the north edge at 1/6, 1/2 and 5/6 of the width
+(about 443, 1,328 and 2,213 um) and two on the south edge at 1/4 and 3/4 (about 664 and 1,992 um).
+Sign-off feeds each rail at those taps only. The west search region lies farthest from the clock
+entry and midway between the north and south taps, where hot spots are expected. They may be cleared
+with local straps and vias or by spreading clock buffers, and timing is closed again after each
+change.
+
+12.5 Clock tree
+---------------
+
+The clock enters at the south-east corner. A trunk of placed buffers on Metal4 and Metal5, with a
+double-width rule, runs north along the east edge into the band and then west along its centre,
+about 3.5 mm in all. Taps along the trunk feed local trees and, through the channels, the SRAM clock
+pins.
+
+13 Timing Budgets
+=================
+
+13.1 Stage
+----------
+
+At the slow corner the logic and wire of one stage get::
+
+    period                                         8.695 ns
+    setup uncertainty                             -0.26 ns
+    scan-flop clock-to-output and setup           -0.85 ns
+                                                   7.585 ns
+    5% derate                                      x 0.95   =  7.2 ns
+    skew between registers 0.6 ns apart           -0.6 ns   =  6.6 ns
+
+The stage budget is 6.6 ns. The tight paths are the SRAM reads, the two chained alpha updates, the
+rank tree, the fan-out of the next-frame luma and the path behind ``m_out_tready``. A one-cycle rank
+tree would take about 12 ns, which is why it spans three cycles. Inputs go straight to a register
+and outputs come straight from one. The port budgets are given in the Topi-OVL Interface, section 2.
+
+13.2 SRAM read
+--------------
+
+A read launched by the SRAM clock leaves::
+
+    period less uncertainty                        8.435 ns
+    clock-to-output, slow corner                  -6.7 ns
+    5% derate of the macro delay                  -0.34 ns   =  1.4 ns
+
+The remaining 1.4 ns must cover the capture register's setup and the wire from the pins, plus any
+skew against the SRAM clock, which is why the capture register is placed at the pins. The SRAM clock
+leads the capture register by 0.1 to 0.3 ns, which adds to this margin.
+
+13.3 SRAM hold
+--------------
+
+Including the 0.05 ns hold uncertainty, the address must change no earlier than 0.90 ns and the data
+no earlier than 1.27 ns after the SRAM clock edge. Because the SRAM clock leads the launching
+register by at least 0.1 ns, the launch path needs at least 0.80 ns on the address and 1.17 ns on
+the data. This delay is added once at the root of each shared bus. The masks are constants and have
+no hold check.
+
+13.4 Clock insertion and skew
+-----------------------------
+
+The video clock insertion delay may be at most 3.0 ns and its skew at most 0.6 ns, to match the
+motion interpolator on the same tree. The budget is 1.2 ns for the trunk and 1.5 ns for the local
+trees, 2.7 ns in all, which leaves 0.3 ns. The skew limit applies to all ``clk_video`` sinks, SRAM
+clock pins included, and it contains the 0.1 to 0.3 ns lead of the SRAM clocks.
+
+14 Power and IR Drop
+====================
+
+14.1 Power-virus ratio
+----------------------
+
+The virus run lasts under 50,000 cycles and drives full-scale noise on all inputs under a full-width
+scrolling caption, so that all tiles and blocks update. It must draw at least 1.3 times the
+standard-cell power of the sustained workload.
+
+The clock tree and the registers that load every cycle draw about 27 mW in both runs, and full-scale
+noise adds about 21 mW. The virus thus draws about 48 mW. The workload may then draw at most 48 /
+1.3 = 37 mW, about 10 mW above the shared 27 mW. A workload of random frames would come close to the
+virus and give a ratio near 1.0. The workload therefore has the statistics of real pictures (smooth
+areas, a static logo, a ticker and a panning background), and registers that load rarely are
+clock-gated. Both powers are estimated at the first synthesis.
+
+14.2 BIST power
+---------------
+
+An SRAM access costs 69 to 92 pJ in the typical Liberty. All eleven memories at once would draw
+about 11 x 75 pJ x 115 MHz = 95 mW, about twice the virus's standard-cell power. A group of at most
+three draws at most 3 x 92 pJ x 115 MHz = 32 mW, below the virus.
+
+14.3 Static IR drop
+-------------------
+
+Static IR drop must stay within 24 mV (2% of 1.2 V) on each rail at 1.25 times the virus power. At
+the virus power itself this is::
+
+    24 mV / 1.25 = 19.2 mV = 1.6% of 1.2 V
+
+The block is one sign-off level, and the limit covers its grid from the TopMetal1 taps down. IR maps
+are made at the typical corner for the virus run and the sustained workload.
+
+15 Verification
+===============
+
+15.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification, separately from the RTL,
+and checks each output beat against a frame-level reference model written from sections 3 to 6. The
+bench drives the ports only and holds ``test_mode`` and ``scan_en`` at 0. It runs ``clk_video`` at
+the period it is given, ``clk_ring`` at 40 ns and ``tck`` at 100 ns. A run passes when its last line
+is ``BENCH PASS`` with no failure, error or failed assertion before it. The runs are listed in
+Table 9. They take under 40 seconds together.
+
+.. table:: Table 9. Testbench runs
+
+   ========================  ==========================================================================
+   Run                       Content
+   ========================  ==========================================================================
+   ``+test=workload``        Sustained full-width frames with the statistics of real pictures. Measures
+                             throughput and gives the activity for the power ratio. The only run that
+                             prints ``FIGURE frame_cycles``, ``FIGURE frame_width`` and
+                             ``FIGURE frame_lines``.
+
+   ``+test=virus``           Full-scale noise under a full-width scrolling caption, under 50,000
+                             cycles. Activity for the virus power and IR map.
+
+   ``+test=reset_video``     Video reset in mid-traffic, with an apply pending and with a BIST start
+                             held high, and a beat offered in the first cycle after the reset ends.
+
+   ``+test=reset_ring``      Ring reset in mid-traffic, released between a header and its data word and
+                             during an apply, followed by transactions for this node and for another
+                             node in the first cycles after it.
+
+   ``+test=reset_tap``       TAP reset during a BIST run and after one, and a TAP access in the first
+                             cycle after the reset ends.
+
+   ``+test=backpressure``    Random ``m_out_tready`` and random gaps on all inputs. Checks the output
+                             and the latency.
+
+   ``+test=stream_errors``   Missing and extra ``tlast`` and ``tuser``, short frames and beats before a
+                             frame start. Checks the error flags through a snapshot.
+
+   ``+test=ring_config``     All registers, legalisation, writes during a pending apply, refused
+                             applies, snapshots, protocol errors on the ring.
+
+   ``+test=frame_sizes``     Smallest and largest sizes, 64x16 frames, a size increase and a size
+                             decrease, and an apply of a new size and new thresholds in mid-stream.
+
+   ``+test=bist``            BIST started from the TAP in mid-stream, checked for done, fail bits and
+                             invalid state afterwards.
+
+   ``+test=review_cases``    Directed scenes from the design review: a static label ending inside a
+                             ticker tile, opaque overlays, odd vectors, full-width tickers at +R and
+                             -R, a static logo.
+   ========================  ==========================================================================
+
+The bench runs on the RTL and on the netlists, where the SRAMs start with random contents.
+
+15.2 Project checks
+-------------------
+
+The sign-off command checks the bench, coverage and mutants, equivalence, clock-domain crossings,
+timing in all modes and corners, the layout and static IR drop. The project adds the checks in
+Table 10 for what the command does not measure.
+
+.. table:: Table 10. Project checks
+
+   ==========================  ========================================================================
+   Check                       Measure and limit
+   ==========================  ========================================================================
+   Scan shift                  A pattern shifted through each of the eight chains on the netlist
+                               arrives intact.
+
+   Reset simulation            A four-state simulation in Icarus, in which no control output is unknown
+                               after reset.
+
+   Clock insertion and skew    At most 3.0 ns and 0.6 ns over all ``clk_video`` sinks, SRAM clock pins
+                               included.
+
+   Utilization                 54% after the scan swap, before the clock tree.
+
+   Power ratio                 Virus power at least 1.3 times workload power, on the synthesized and
+                               the final netlist.
+
+   IR maps                     Static IR drop maps for the virus run and the sustained workload.
+
+   BIST on the final netlist   A BIST run from the TAP passes, with its power and IR map.
+
+   Floorplan in CI             The placed design against this floorplan: utilization, keep-outs, pin
+                               sides, macro orientation, chains, routing layers and the density of the
+                               west group.
+   ==========================  ========================================================================
+
+15.3 Status
+-----------
+
+The RTL is not frozen, and none of the runs or checks above has been run yet. The figures in
+sections 2, 12 and 14 are plan estimates until synthesis and the flow report it.
