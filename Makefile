@@ -6,7 +6,7 @@
 SIGNOFF_CONFIG := signoff/topi_ovl.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all bench function ci-function early check-floorplan ci signoff clean
+.PHONY: all bench function ci-function early ci signoff clean
 
 all: place
 
@@ -29,13 +29,16 @@ ci-function:
 
 include flow/flow.mk
 
-early: place
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+
+early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
 
-check-floorplan: place
-	$(FLOORPLAN_CHECK)
-
-ci: ci-function place early check-floorplan
+ci: ci-function
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -39,6 +39,36 @@ name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the implementation
+# ----------------------------------------------------------------------------
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# Test access port, against tck
+[[timing.port]]
+name      = ["tms", "tdi", "tdo", "tdo_en"]
+input_ns  = [0.0, 40.0]
+output_ns = [0.0, 40.0]
+
+# Scan ports outside shift
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 4.7]
+output_ns = [0.0, 3.9]
+
+# Every data port in shift, 40% of the 40 ns period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

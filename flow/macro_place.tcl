@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# macro_place.tcl
+# SRAM strips north and south of the middle band
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set core    [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set gap      $::env(MACRO_GAP_UM)
+set channel  $::env(MACRO_CHANNEL_UM)
+set corridor $::env(EAST_CORRIDOR_UM)
+set pocket   $::env(CLOCK_POCKET_UM)
+
+# ----------------------------------------------------------------------------
+# Memories by master and bank
+# ----------------------------------------------------------------------------
+
+set block_banks {}
+set tile_banks  {}
+set accumulator {}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match RM_IHPSG13_2P_* [$master getName]]} {
+    lappend accumulator $inst
+  } elseif {![regexp {gen_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+    error "memory $name has no bank index"
+  } elseif {[string match *tile_state* $name]} {
+    dict set tile_banks $bank $inst
+  } elseif {[string match *block_state* $name]} {
+    dict set block_banks $bank $inst
+  } else {
+    error "memory $name belongs to neither state unit"
+  }
+}
+
+if {[dict size $block_banks] != 8 || [dict size $tile_banks] != 2 || [llength $accumulator] != 1} {
+  error "expected 8 block banks, 2 tile banks and 1 accumulator, found\
+    [dict size $block_banks], [dict size $tile_banks] and [llength $accumulator]"
+}
+
+proc macro_width {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc macro_height {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Each macro is fixed where given, with a placement keep-out of the halo around it
+proc place_memory {inst x y orientation} {
+  set block [ord::get_db_block]
+  set halo  [expr {round($::env(MACRO_HALO_UM) * [$block getDbUnitsPerMicron])}]
+  set core  [$block getCoreArea]
+
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$core xMin])}] \
+    [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] \
+    [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
+set width  [macro_width [dict get $block_banks 0]]
+set height [macro_height [dict get $block_banks 0]]
+set accumulator [lindex $accumulator 0]
+
+# ----------------------------------------------------------------------------
+# North strip
+# ----------------------------------------------------------------------------
+
+# Block banks 0 to 2 sit on the north edge with their pins down. Block bank 3
+# and the tile banks below them are flipped, so both rows face one channel.
+# The rows end a corridor short of the east edge and leave the rest of the
+# width to the west group.
+set row_west [expr {$core_x1 - $corridor - 3 * $width - 2 * $gap}]
+set edge_y   [expr {$core_y1 - $height}]
+set inner_y  [expr {$edge_y - $channel - $height}]
+
+foreach column {0 1 2} edge_bank {0 1 2} inner_inst [list [dict get $block_banks 3] [dict get $tile_banks 0] [dict get $tile_banks 1]] {
+  set x [expr {$row_west + $column * ($width + $gap)}]
+  place_memory [dict get $block_banks $edge_bank] $x $edge_y  R0
+  place_memory $inner_inst                        $x $inner_y MX
+}
+
+# ----------------------------------------------------------------------------
+# South strip
+# ----------------------------------------------------------------------------
+
+# Block banks 4 and 5 and the accumulator face down into the south channel,
+# with the accumulator at the east end. Block banks 6 and 7 sit on the south
+# edge, flipped, and stop short of the south-east pocket that holds the clock
+# entry, leaving the south-west pocket for the ring and test logic.
+set inner_y   [expr {$core_y0 + $height + $channel}]
+set inner_end [expr {$core_x1 - $corridor}]
+
+set x [expr {$inner_end - [macro_width $accumulator]}]
+place_memory $accumulator $x $inner_y R0
+foreach bank {5 4} {
+  set x [expr {$x - $gap - $width}]
+  place_memory [dict get $block_banks $bank] $x $inner_y R0
+}
+
+set x [expr {$core_x1 - $pocket}]
+foreach bank {7 6} {
+  set x [expr {$x - $width}]
+  place_memory [dict get $block_banks $bank] $x $core_y0 MX
+  set x [expr {$x - $gap}]
+}
