@@ -73,13 +73,13 @@ delays in Table 2 are relative to the rising edge of the clock named.
    ``ring_*``                    clk_ring    20 ns     20 ns     func, bist
    ``scan_out``                  clk_video             3.9 ns    func, bist
    ``tms``, ``tdi``              tck         40 ns               all
-   ``tdo``, ``tdo_en``           tck                   30 ns     all
+   ``tdo``, ``tdo_en``           tck                   40 ns     all
    Other data ports              clk_video   16 ns     16 ns     shift
    ============================  ==========  ========  ========  ==========
 
 No budget is given for the formatter's ready, and ``m_out_tready`` is held to 4.7 ns, the largest
-input delay of the block. Because ``tdo`` is launched on the falling edge of ``tck``, its 30 ns
-leave 20 ns inside the block. In shift mode ``clk_video`` runs at 40 ns and all ports other than
+input delay of the block. Because ``tdo`` is launched on the falling edge of ``tck``, its 40 ns
+leave 10 ns inside the block. In shift mode ``clk_video`` runs at 40 ns and all ports other than
 ``test_mode`` and the TAP ports get 40% of that period. ``scan_en`` is not fixed there, so the scan
 enable tree and the capture paths are timed. In func and bist ``test_mode`` and ``scan_en`` are
 constant 0 and ``scan_in`` reaches no enabled path. The reset ports are asynchronous. In func and
@@ -273,8 +273,8 @@ Unmapped addresses read 0 and ignore writes, and read-only registers ignore writ
    0x11    FRAME_COUNT        R      15:0     0          Frames completed since the video reset, wrapping,
                                                          as of the last snapshot
 
-   0x12    IDENTITY           R      15:0     0x2101     Bits 15:8 SEARCH_SHIFTS, bits 7:0 0x01. The reset
-                                                         value is for 33 shifts.
+   0x12    IDENTITY           R      15:0     0x1B01     Bits 15:8 SEARCH_SHIFTS, bits 7:0 0x01. The reset
+                                                         value is for 27 shifts.
    ======  =================  =====  =======  =========  ==================================================
 
 WIDTH and HEIGHT are legalised when written, and the legalised value is read back. For WIDTH, bits

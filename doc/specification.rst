@@ -23,7 +23,7 @@ sign-off level, ``topi_ovl``. The two top-level parameters in Table 1 are set at
    ================  =========  ============================================================
    Parameter         Default    Meaning
    ================  =========  ============================================================
-   SEARCH_SHIFTS     33         Number of horizontal shifts S of the scroll search, odd, 25
+   SEARCH_SHIFTS     27         Number of horizontal shifts S of the scroll search, odd, 25
                                 to 41. The scroll range is R = (S - 1)/2 pixels per frame
                                 either way.
 
@@ -84,9 +84,12 @@ the hardest to close, and its RTL is written first.
    Total                                                                32,200
    =====================  ============================================  =======  ==============================================
 
-The total of 32,200 cells before scan holds at S = 33. Each shift adds or removes about 300 cells,
-so the range of SEARCH_SHIFTS spans about 29,800 cells (S = 25) to 34,600 cells (S = 41). The value
-is confirmed after the first synthesis.
+The plan's total of 32,200 cells before scan was estimated at S = 33, with about 300 cells a shift.
+The first synthesis of the full design counted 35,575 logic cells at S = 33, 33,240 at S = 27 and
+31,128 at S = 25 (buffers and ties aside, as the sign-off tool counts them). SEARCH_SHIFTS is
+therefore 27, the accepted value nearest 33,000 cells, which gives a scroll range of 13 pixels a
+frame either way. The run record "First synthesis and the number of search shifts" gives the
+figures.
 
 2.2 Pipeline and latency
 ------------------------

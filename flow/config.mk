@@ -35,7 +35,7 @@ export CORNERS   = slow fast
 
 export VERILOG_FILES      = $(PROJECT_ROOT)/rtl/topi_pkg.sv \
                             $(filter-out %/topi_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
-export VERILOG_TOP_PARAMS = SEARCH_SHIFTS 33
+export VERILOG_TOP_PARAMS = SEARCH_SHIFTS 27
 export SDC_FILE           = $(FLOW_DIR)/topi_ovl.sdc
 
 export SYNTH_HDL_FRONTEND   = slang

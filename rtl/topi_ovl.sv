@@ -6,7 +6,7 @@
 module topi_ovl
   import topi_pkg::*;
 #(
-  parameter int         SEARCH_SHIFTS = 33,
+  parameter int         SEARCH_SHIFTS = 27,
   parameter logic [6:0] RING_NODE_ID  = 7'h1D
 ) (
   // Video clock and reset
