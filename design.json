@@ -30,18 +30,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_video", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk_video",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_video_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_video_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "topi_ovl_tb",
-    "files": ["model/topi_model_pkg.sv", "tb/topi_ovl_tb.sv"],
+    "files": [
+      "model/topi_model_pkg.sv",
+      "tb/topi_tb_pkg.sv",
+      "tb/topi_tb_picture_pkg.sv",
+      "tb/topi_tb_host_pkg.sv",
+      "tb/topi_tb_ring_if.sv",
+      "tb/topi_tb_tap_if.sv",
+      "tb/topi_tb_stream_source.sv",
+      "tb/topi_tb_stream_sink.sv",
+      "tb/topi_ovl_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -61,9 +95,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/topi_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/topi_ovl.sdc"]},
-  "goal": {"figure": "frame_cycles_1080p", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Accelerating mobile augmented reality on a handheld platform"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/topi_ovl.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles_1080p",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Accelerating mobile augmented reality on a handheld platform"
+    ]
+  }
 }

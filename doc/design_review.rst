@@ -42,8 +42,8 @@ Specification. Nothing has been run yet, so all covers are planned.
          650 um, reaches 69% local density before                west group, strips pushed east.           the west group under 60%
          repair.                                                                                           (planned)
 
-   R8    A stage budget of 7.9 ns left out scan-flop   Serious   A stage budget of 6.6 ns, rank tree over  Sign-off timing at the slow
-         overhead, and a one-cycle rank tree needs               three cycles.                             corner (planned)
+   R8    A stage budget of 7.9 ns left out scan-flop   Serious   A stage budget of 6.6 ns, rank spread     Sign-off timing at the slow
+         overhead, and a one-cycle rank tree needs               over several cycles.                      corner (planned)
          about 12 ns.
 
    R9    A shared clock and register floor of 27 mW    Serious   Natural picture statistics in the         Power-ratio check on the

@@ -251,10 +251,12 @@ This is the distinctiveness test of "Accelerating mobile augmented reality on a 
 section II-C. Tied scores and flat areas never vote, and the shift chosen on a tie does not matter.
 
 Each shift has a SAD unit, which adds two absolute luma differences a cycle over the 16 beats of a
-segment. A rank tree pipelined over three of those 16 cycles gives best, its shift and second. The
-next-frame luma pair feeds all SAD units and is registered again for each group of about eight
-units. The previous-frame taps pass an equal register stage, so that the two operands stay aligned
-and no shift moves.
+segment. When a segment ends its sums are held, and the rank scans them four at a time over the
+next ceil(S/4) + 2 cycles, well inside the 16 cycles a segment allows, to give best, its shift and
+second. The scan took about 2,000 cells where a three-cycle compare tree took 6,500. The next-frame
+luma pair feeds all SAD units and is registered again for each group of about seven units. These
+copies are the last stage of the next-frame delay and sit level with the centre of the
+previous-frame window, so the two operands stay aligned and no shift moves.
 
 6 State Update
 ==============
@@ -771,8 +773,9 @@ At the slow corner the logic and wire of one stage get::
     skew between registers 0.6 ns apart           -0.6 ns   =  6.6 ns
 
 The stage budget is 6.6 ns. The tight paths are the SRAM reads, the two chained alpha updates, the
-rank tree, the fan-out of the next-frame luma and the path behind ``m_out_tready``. A one-cycle rank
-tree would take about 12 ns, which is why it spans three cycles. Inputs go straight to a register
+rank, the fan-out of the next-frame luma and the path behind ``m_out_tready``. A one-cycle rank
+over all shifts would take about 12 ns, which is why the rank scans the held sums over several
+cycles. Inputs go straight to a register
 and outputs come straight from one. The port budgets are given in the Topi-OVL Interface, section 2.
 
 13.2 SRAM read

@@ -52,6 +52,7 @@ check-floorplan-fault: place
 layout-image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(FLOW_BUILD)/topi_ovl_placed.png \
 	  $(OPENROAD_SCRIPT) flow/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
+	convert $(FLOW_BUILD)/topi_ovl_placed.png -resize 800x -colors 64 runs/topi_ovl_placed.png
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,1632 @@
+// ----------------------------------------------------------------------------
+// topi_ovl_tb.sv
+// Self-checking top-level testbench of Topi-OVL
+// ----------------------------------------------------------------------------
+
+module topi_ovl_tb;
+
+  import topi_pkg::*;
+  import topi_model_pkg::*;
+  import topi_tb_pkg::*;
+  import topi_tb_picture_pkg::*;
+  import topi_tb_host_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns   = 8.695;
+  logic   clk_video   = 1'b0;
+  logic   clk_ring    = 1'b0;
+  logic   tck         = 1'b0;
+  longint cycle       = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_video = ~clk_video;
+  end
+
+  // The three clocks start at unrelated phases
+  initial begin
+    #7;
+    forever #20 clk_ring = ~clk_ring;
+  end
+
+  initial begin
+    #13;
+    forever #50 tck = ~tck;
+  end
+
+  always @(posedge clk_video) begin
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        rst_video_n    = 1'b1;
+  logic        rst_ring_n     = 1'b1;
+  logic        trst_n         = 1'b1;
+
+  logic [59:0] s_prev_tdata;
+  logic        s_prev_tvalid;
+  logic        s_prev_tlast;
+  logic        s_prev_tuser;
+  logic        s_prev_tready;
+  logic [59:0] s_next_tdata;
+  logic        s_next_tvalid;
+  logic        s_next_tlast;
+  logic        s_next_tuser;
+  logic        s_next_tready;
+  logic [59:0] s_bg_tdata;
+  logic        s_bg_tvalid;
+  logic        s_bg_tlast;
+  logic        s_bg_tuser;
+  logic        s_bg_tready;
+  logic [59:0] m_out_tdata;
+  logic        m_out_tvalid;
+  logic        m_out_tlast;
+  logic        m_out_tuser;
+  logic        m_out_tready;
+  logic [15:0] ring_in_data;
+  logic        ring_in_valid;
+  logic [15:0] ring_out_data;
+  logic        ring_out_valid;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        tdo_en;
+  logic        test_mode      = 1'b0;
+  logic        scan_en        = 1'b0;
+  logic [7:0]  scan_in        = 8'h00;
+  logic [7:0]  scan_out;
+
+  topi_ovl dut (
+    .clk_video      (clk_video),
+    .rst_video_n    (rst_video_n),
+    .s_prev_tdata   (s_prev_tdata),
+    .s_prev_tvalid  (s_prev_tvalid),
+    .s_prev_tlast   (s_prev_tlast),
+    .s_prev_tuser   (s_prev_tuser),
+    .s_prev_tready  (s_prev_tready),
+    .s_next_tdata   (s_next_tdata),
+    .s_next_tvalid  (s_next_tvalid),
+    .s_next_tlast   (s_next_tlast),
+    .s_next_tuser   (s_next_tuser),
+    .s_next_tready  (s_next_tready),
+    .s_bg_tdata     (s_bg_tdata),
+    .s_bg_tvalid    (s_bg_tvalid),
+    .s_bg_tlast     (s_bg_tlast),
+    .s_bg_tuser     (s_bg_tuser),
+    .s_bg_tready    (s_bg_tready),
+    .m_out_tdata    (m_out_tdata),
+    .m_out_tvalid   (m_out_tvalid),
+    .m_out_tlast    (m_out_tlast),
+    .m_out_tuser    (m_out_tuser),
+    .m_out_tready   (m_out_tready),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .tdo_en         (tdo_en),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench units
+  // ==========================================================================
+
+  topi_tb_stream_source #(.SEED(11)) u_prev_source (
+    .clk    (clk_video),
+    .cycle  (cycle),
+    .tdata  (s_prev_tdata),
+    .tvalid (s_prev_tvalid),
+    .tlast  (s_prev_tlast),
+    .tuser  (s_prev_tuser),
+    .tready (s_prev_tready)
+  );
+
+  topi_tb_stream_source #(.SEED(23)) u_next_source (
+    .clk    (clk_video),
+    .cycle  (cycle),
+    .tdata  (s_next_tdata),
+    .tvalid (s_next_tvalid),
+    .tlast  (s_next_tlast),
+    .tuser  (s_next_tuser),
+    .tready (s_next_tready)
+  );
+
+  topi_tb_stream_source #(.SEED(37)) u_bg_source (
+    .clk    (clk_video),
+    .cycle  (cycle),
+    .tdata  (s_bg_tdata),
+    .tvalid (s_bg_tvalid),
+    .tlast  (s_bg_tlast),
+    .tuser  (s_bg_tuser),
+    .tready (s_bg_tready)
+  );
+
+  topi_tb_stream_sink #(.SEED(53)) u_out_sink (
+    .clk    (clk_video),
+    .rst_n  (rst_video_n),
+    .cycle  (cycle),
+    .tdata  (m_out_tdata),
+    .tvalid (m_out_tvalid),
+    .tlast  (m_out_tlast),
+    .tuser  (m_out_tuser),
+    .tready (m_out_tready)
+  );
+
+  topi_tb_ring_if ring_bus (
+    .clk_ring   (clk_ring),
+    .rst_ring_n (rst_ring_n)
+  );
+
+  topi_tb_tap_if tap_bus (
+    .tck    (tck),
+    .trst_n (trst_n)
+  );
+
+  assign ring_in_data           = ring_bus.ring_in_data;
+  assign ring_in_valid          = ring_bus.ring_in_valid;
+  assign ring_bus.ring_out_data  = ring_out_data;
+  assign ring_bus.ring_out_valid = ring_out_valid;
+  assign tms                    = tap_bus.tms;
+  assign tdi                    = tap_bus.tdi;
+  assign tap_bus.tdo            = tdo;
+  assign tap_bus.tdo_en         = tdo_en;
+
+  ring_host ring = new(ring_bus);
+  tap_host  tap  = new(tap_bus);
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // The search size is read from IDENTITY at power-up, as integration software would
+  int            search_shifts     = 0;
+  int            search_range      = 0;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int MARCH_CYCLES  = 4 * 10 * 512;
+
+  topi_model     model;
+  config_t       registers;
+  config_t       frame_set;
+  string         test_name         = "workload";
+  longint        watchdog_cycles   = 100_000;
+  int            frames_queued     = 0;
+  stream_fault_t faults[$];
+  logic [59:0]   last_prev[];
+  logic [59:0]   last_bg[];
+  logic [59:0]   last_out[];
+  config_t       previous_set;
+  bit            state_invalid     = 1'b1;
+
+  // Latency of background beats
+  longint        latency_reference = -1;
+  longint        latency_checked   = 0;
+  longint        latency_max       = 0;
+  bit            latency_strict    = 1'b1;
+  longint        ready_low_cycle   = 0;
+
+  // Memory BIST window
+  bit            bist_window       = 1'b0;
+  longint        bist_window_out   = 0;
+
+  // ==========================================================================
+  // Port checks
+  // ==========================================================================
+
+  // Nothing is taken or given while the video domain is in reset
+  always @(posedge clk_video) begin
+    if (!rst_video_n && cycle > 2) begin
+      if (s_prev_tready !== 1'b0 || s_next_tready !== 1'b0 || s_bg_tready !== 1'b0 || m_out_tvalid !== 1'b0) begin
+        bench_fail($sformatf("tready %b%b%b or m_out_tvalid %b high in video reset", s_prev_tready, s_next_tready,
+                             s_bg_tready, m_out_tvalid));
+      end
+    end
+  end
+
+  // Background in to composited out. The first two beats of a frame may wait
+  // in the input skid buffer for the frame start, so they are not held to the
+  // fixed figure, and neither is a beat that met a stall within 20 cycles.
+  always @(posedge clk_video) begin
+    longint entry;
+    int     index;
+    longint latency;
+
+    if (rst_video_n && m_out_tvalid && m_out_tready) begin
+      if (u_bg_source.accept_cycle.size() == 0) begin
+        bench_fail($sformatf("output beat at cycle %0d before its background beat", cycle));
+      end
+      entry   = u_bg_source.accept_cycle.pop_front();
+      index   = u_bg_source.accept_index.pop_front();
+      latency = cycle - entry;
+      if (index >= 2 && latency_strict && ready_low_cycle < entry - 20) begin
+        if (latency_reference < 0) begin
+          latency_reference = latency;
+          if (latency > LATENCY_LIMIT) begin
+            bench_fail($sformatf("background to output latency %0d cycles, over %0d", latency, LATENCY_LIMIT));
+          end
+        end else if (latency != latency_reference) begin
+          bench_fail($sformatf("background to output latency %0d cycles at beat %0d, was %0d", latency, index,
+                               latency_reference));
+        end
+        latency_checked++;
+      end
+      if (latency_reference >= 0 && latency < latency_reference) begin
+        bench_fail($sformatf("background to output latency %0d cycles, below the fixed %0d", latency, latency_reference));
+      end
+      latency_max = (latency > latency_max) ? latency : latency_max;
+    end
+    if (!m_out_tready) begin
+      ready_low_cycle = cycle;
+    end
+    if (bist_window && m_out_tvalid) begin
+      bist_window_out++;
+    end
+  end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+  end
+
+  always @(posedge clk_video) begin
+    if (cycle >= watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: %s not finished after %0d clk_video cycles, %0d output beats outstanding", test_name,
+                           cycle, u_out_sink.remaining()));
+    end
+  end
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+
+  function automatic logic [10:0] legal_width(logic [15:0] value);
+    int width;
+    width = int'(value[10:0]) & ~31;
+    width = (width < 64) ? 64 : (width > 1920) ? 1920 : width;
+    return 11'(width);
+  endfunction
+
+  function automatic logic [10:0] legal_height(logic [15:0] value);
+    int height;
+    height = int'(value[10:0]) & ~7;
+    height = (height < 16) ? 16 : (height > 1080) ? 1080 : height;
+    return 11'(height);
+  endfunction
+
+  function automatic logic [15:0] register_value(config_t set, logic [7:0] address);
+    case (address)
+      REG_WIDTH:           return 16'(set.width);
+      REG_HEIGHT:          return 16'(set.height);
+      REG_MATCH_THRESHOLD: return 16'(set.match_threshold);
+      REG_EDGE_THRESHOLD:  return 16'(set.edge_threshold);
+      REG_EDGE_MIN:        return 16'(set.edge_min);
+      REG_VOTE_MIN:        return 16'(set.vote_min);
+      REG_CONFIDENCE_ON:   return 16'(set.confidence_on);
+      REG_ALPHA_SHIFT:     return 16'(set.alpha_shift);
+      default:             return 16'h0000;
+    endcase
+  endfunction
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    ring.write(address, data);
+    case (address)
+      REG_WIDTH:           registers.width           = legal_width(data);
+      REG_HEIGHT:          registers.height          = legal_height(data);
+      REG_MATCH_THRESHOLD: registers.match_threshold = data[9:0];
+      REG_EDGE_THRESHOLD:  registers.edge_threshold  = data[9:0];
+      REG_EDGE_MIN:        registers.edge_min        = data[6:0];
+      REG_VOTE_MIN:        registers.vote_min        = data[5:0];
+      REG_CONFIDENCE_ON:   registers.confidence_on   = data[3:0];
+      REG_ALPHA_SHIFT:     registers.alpha_shift     = data[2:0];
+      default:             ;
+    endcase
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] data;
+    ring.read(address, data);
+    if (data !== expected) begin
+      bench_fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic expect_registers(input config_t set, input string what);
+    for (int address = REG_WIDTH; address <= REG_ALPHA_SHIFT; address++) begin
+      ring_expect(8'(address), register_value(set, 8'(address)), what);
+    end
+  endtask
+
+  task automatic write_set(input config_t set);
+    for (int address = REG_WIDTH; address <= REG_ALPHA_SHIFT; address++) begin
+      ring_write(8'(address), register_value(set, 8'(address)));
+    end
+  endtask
+
+  task automatic wait_status_clear(input logic [15:0] mask, input string what);
+    logic [15:0] status;
+    for (int i = 0; i < 400; i++) begin
+      ring.read(REG_STATUS, status);
+      if ((status & mask) == 16'h0000) begin
+        return;
+      end
+    end
+    bench_fail($sformatf("%s: STATUS stays %h", what, status));
+  endtask
+
+  task automatic refused_count(output logic [7:0] count);
+    logic [15:0] status;
+    ring.read(REG_STATUS, status);
+    count = status[15:8];
+  endtask
+
+  // Apply the registers and wait until the video domain holds them
+  task automatic apply_registers(input string what = "apply");
+    logic [7:0] refused_before;
+    logic [7:0] refused_after;
+    wait_status_clear(16'h0001, what);
+    refused_count(refused_before);
+    ring_write(REG_CONTROL, CONTROL_APPLY);
+    wait_status_clear(16'h0001, what);
+    refused_count(refused_after);
+    if (refused_after !== refused_before) begin
+      bench_fail($sformatf("%s: refused, counter %0d to %0d", what, refused_before, refused_after));
+    end
+    frame_set = registers;
+  endtask
+
+  task automatic configure(input config_t set);
+    write_set(set);
+    apply_registers();
+  endtask
+
+  task automatic snapshot(output logic [15:0] errors, output logic [15:0] frames);
+    wait_status_clear(16'h0002, "snapshot");
+    ring_write(REG_CONTROL, CONTROL_SNAPSHOT);
+    wait_status_clear(16'h0002, "snapshot");
+    ring.read(REG_ERRORS, errors);
+    ring.read(REG_FRAME_COUNT, frames);
+  endtask
+
+  task automatic expect_snapshot(input logic [15:0] errors, input logic [15:0] frames, input string what);
+    logic [15:0] got_errors;
+    logic [15:0] got_frames;
+    snapshot(got_errors, got_frames);
+    if (got_errors !== errors || got_frames !== frames) begin
+      bench_fail($sformatf("%s: snapshot ERRORS %h FRAME_COUNT %0d, expected %h and %0d", what, got_errors, got_frames,
+                           errors, frames));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test access port
+  // ==========================================================================
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    tap.shift_ir(instruction, captured);
+    if (captured !== IR_CAPTURE) begin
+      bench_fail($sformatf("instruction register captured %b, expected %b", captured, IR_CAPTURE));
+    end
+  endtask
+
+  task automatic tap_expect_idcode(input string what);
+    logic [63:0] data;
+    tap_instruction(IR_IDCODE);
+    tap.shift_dr(32, 64'h0, data);
+    if (data[31:0] !== IDCODE) begin
+      bench_fail($sformatf("%s: IDCODE %h, expected %h", what, data[31:0], IDCODE));
+    end
+  endtask
+
+  task automatic tap_bist_start(output logic pending);
+    logic [63:0] data;
+    tap_instruction(IR_MBIST_CTRL);
+    tap.shift_dr(1, 64'h1, data);
+    pending = data[0];
+  endtask
+
+  // {fail[10:0], aborted, done, busy}
+  task automatic tap_bist_status(output logic [13:0] status);
+    logic [63:0] data;
+    tap_instruction(IR_MBIST_STATUS);
+    tap.shift_dr(14, 64'h0, data);
+    status = data[13:0];
+  endtask
+
+  task automatic tap_bist_wait(output logic [13:0] status, input string what);
+    for (int i = 0; i < 200; i++) begin
+      tap_bist_status(status);
+      if (status[0] === 1'b0 && status[1] === 1'b1) begin
+        return;
+      end
+      #5000;
+    end
+    bench_fail($sformatf("%s: memory BIST never reported done, status %b", what, status));
+  endtask
+
+  // ==========================================================================
+  // Frames
+  // ==========================================================================
+
+  function automatic config_t frame_config(int width, int height, int confidence_on = 1);
+    config_t set;
+    set               = CONFIG_DEFAULT;
+    set.width         = 11'(width);
+    set.height        = 11'(height);
+    set.confidence_on = 4'(confidence_on);
+    return set;
+  endfunction
+
+  // Panning background, a logo and a ticker, placed for the frame height
+  function automatic scene news_scene(int width, int height, int seed, int vector = -4);
+    scene picture;
+    int   logo_width;
+    picture    = new(width, height, seed, 2);
+    logo_width = (width >= 256) ? 96 : width / 2;
+    if (height >= 64) begin
+      picture.add_logo(width - logo_width - 16, 8, width - 16, 32);
+      picture.add_ticker(0, height - 24, width, height, vector);
+    end else if (height >= 32) begin
+      picture.add_logo(width - logo_width - 8, 0, width - 8, 16);
+      picture.add_ticker(0, height - 16, width, height, vector);
+    end else begin
+      picture.add_ticker(0, 0, width - logo_width, 16, vector);
+      picture.add_logo(width - logo_width, 0, width, 16);
+    end
+    return picture;
+  endfunction
+
+  function automatic source_beat_t make_beat(int stream, int index, int beats_per_line, logic [59:0] data);
+    source_beat_t beat;
+    int           line_end;
+    beat.tuser   = (index == 0);
+    beat.tlast   = (index % beats_per_line) == beats_per_line - 1;
+    beat.data    = data;
+    beat.counted = (stream == 2);
+    beat.index   = index;
+    foreach (faults[f]) begin
+      if (faults[f].stream == stream) begin
+        line_end = faults[f].position - (faults[f].position % beats_per_line) + beats_per_line - 1;
+        case (faults[f].kind)
+          FAULT_TLAST_EARLY: begin
+            if (index == faults[f].position) begin
+              beat.tlast = 1'b1;
+            end else if (index == line_end) begin
+              beat.tlast = 1'b0;
+            end
+          end
+          FAULT_TLAST_MISSING: begin
+            if (index == faults[f].position) begin
+              beat.tlast = 1'b0;
+            end
+          end
+          FAULT_TUSER_MIDDLE: begin
+            if (index == faults[f].position) begin
+              beat.tuser = 1'b1;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic void push_junk(int stream, int count);
+    source_beat_t beat;
+    logic [31:0]  left;
+    logic [31:0]  right;
+    for (int j = 0; j < count; j++) begin
+      left         = hash(stream, j, 1);
+      right        = hash(stream, j, 2);
+      beat.tuser   = 1'b0;
+      beat.tlast   = j[0];
+      beat.data    = {left[29:0], right[29:0]};
+      beat.counted = 1'b0;
+      beat.index   = -1;
+      case (stream)
+        0:       u_prev_source.push(beat);
+        1:       u_next_source.push(beat);
+        default: u_bg_source.push(beat);
+      endcase
+    end
+  endfunction
+
+  // Sources of every beat, and background and expected output up to bg_beats
+  function automatic void push_frame(logic [59:0] prev[], logic [59:0] next[], logic [59:0] bg[], logic [59:0] out[],
+                                     int width, int label, int source_beats, int bg_beats);
+    int             beats_per_line;
+    expected_beat_t want;
+    beats_per_line = width / 2;
+    foreach (faults[f]) begin
+      if (faults[f].kind == FAULT_JUNK_BEFORE) begin
+        push_junk(faults[f].stream, faults[f].position);
+      end
+    end
+    for (int i = 0; i < source_beats; i++) begin
+      u_prev_source.push(make_beat(0, i, beats_per_line, prev[i]));
+      u_next_source.push(make_beat(1, i, beats_per_line, next[i]));
+    end
+    for (int i = 0; i < bg_beats; i++) begin
+      u_bg_source.push(make_beat(2, i, beats_per_line, bg[i]));
+      want.data       = out[i];
+      want.background = bg[i];
+      want.tuser      = (i == 0);
+      want.tlast      = (i % beats_per_line) == beats_per_line - 1;
+      want.frame      = label;
+      want.line       = i / beats_per_line;
+      want.beat       = i % beats_per_line;
+      u_out_sink.expect_beat(want);
+    end
+    faults.delete();
+  endfunction
+
+  function automatic void invalidate_state();
+    model.invalidate();
+    state_invalid = 1'b1;
+  endfunction
+
+  // Frame n of a picture under the set that the block will take for it.
+  // After an invalidation the model's frame must be the background itself.
+  task automatic queue_frame(input scene picture, input int n);
+    bit background_only;
+    logic [59:0] prev[];
+    logic [59:0] next[];
+    logic [59:0] bg[];
+    logic [59:0] out[];
+    if (picture.width != int'(frame_set.width) || picture.height != int'(frame_set.height)) begin
+      bench_fail($sformatf("bench: %0dx%0d picture for a %0dx%0d set", picture.width, picture.height, frame_set.width,
+                           frame_set.height));
+    end
+    background_only = state_invalid || frame_set.width != previous_set.width || frame_set.height != previous_set.height;
+    previous_set    = frame_set;
+    state_invalid   = 1'b0;
+    picture.render(n, prev, next, bg);
+    model.run_frame(frame_set, prev, next, bg, out);
+    if (out.size() != bg.size()) begin
+      bench_fail($sformatf("model returned %0d beats for a frame of %0d", out.size(), bg.size()));
+    end
+    frames_queued++;
+    if (background_only) begin
+      foreach (out[i]) begin
+        if (out[i] !== bg[i]) begin
+          bench_fail($sformatf("model: frame %0d follows an invalidation but beat %0d is %h, not the background %h",
+                               frames_queued, i, out[i], bg[i]));
+        end
+      end
+    end
+    push_frame(prev, next, bg, out, picture.width, frames_queued, prev.size(), bg.size());
+    last_prev = prev;
+    last_bg   = bg;
+    last_out  = out;
+  endtask
+
+  task automatic queue_frames(input scene picture, input int first, input int count);
+    for (int n = first; n < first + count; n++) begin
+      queue_frame(picture, n);
+    end
+  endtask
+
+  task automatic wait_output(input int left = 0, input longint limit = 1_500_000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (u_out_sink.remaining() > left) begin
+      @(posedge clk_video);
+      if (cycle > deadline) begin
+        bench_fail($sformatf("output stalled with %0d beats outstanding", u_out_sink.remaining()));
+      end
+    end
+  endtask
+
+  task automatic wait_frame_started(input int label);
+    longint deadline;
+    deadline = cycle + 1_500_000;
+    while (u_out_sink.last_frame < label) begin
+      @(posedge clk_video);
+      if (cycle > deadline) begin
+        bench_fail($sformatf("frame %0d never started", label));
+      end
+    end
+  endtask
+
+  // Output done, then time for the last state writes and the frame count
+  task automatic wait_frames_complete();
+    wait_output(0);
+    repeat (300) @(posedge clk_video);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_video);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Asserted between clock edges. The sources let go of their offers when
+  // withdraw is set, else they keep offering through the reset.
+  task automatic assert_video_reset(input bit withdraw);
+    @(posedge clk_video);
+    #(period_ns * 0.4);
+    rst_video_n = 1'b0;
+    u_prev_source.hold = withdraw;
+    u_next_source.hold = withdraw;
+    u_bg_source.hold   = withdraw;
+    #(period_ns * 0.1);
+    if (s_prev_tready !== 1'b0 || s_next_tready !== 1'b0 || s_bg_tready !== 1'b0 || m_out_tvalid !== 1'b0) begin
+      bench_fail("video reset did not take tready and m_out_tvalid low at once");
+    end
+    u_prev_source.flush();
+    u_next_source.flush();
+    u_bg_source.flush();
+    u_out_sink.flush();
+    invalidate_state();
+  endtask
+
+  // The sources offer from the edge before the release, so a beat is there
+  // in the first cycle after the reset ends
+  task automatic release_video_reset();
+    @(negedge clk_video);
+    u_prev_source.hold = 1'b0;
+    u_next_source.hold = 1'b0;
+    u_bg_source.hold   = 1'b0;
+    @(posedge clk_video);
+    #(period_ns * 0.1);
+    rst_video_n = 1'b1;
+    frame_set   = registers;
+    @(posedge clk_video);
+    #(period_ns * 0.1);
+    if (u_prev_source.pending() > 0 && (s_prev_tvalid !== 1'b1 || s_next_tvalid !== 1'b1 || s_bg_tvalid !== 1'b1)) begin
+      bench_fail("bench: no beat offered in the first cycle after the video reset");
+    end
+  endtask
+
+  task automatic assert_ring_reset();
+    @(posedge clk_ring);
+    #13;
+    rst_ring_n = 1'b0;
+    registers  = CONFIG_DEFAULT;
+  endtask
+
+  task automatic release_ring_reset();
+    @(posedge clk_ring);
+    #20;
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic assert_tap_reset();
+    @(posedge tck);
+    #30;
+    trst_n = 1'b0;
+  endtask
+
+  // tms is parked high so the controller stays in Test-Logic-Reset while
+  // its reset synchronizer lets go
+  task automatic release_tap_reset();
+    @(posedge tck);
+    #70;
+    tap_bus.tms = 1'b1;
+    trst_n    = 1'b1;
+  endtask
+
+  // All three domains from reset, then the copy that the video domain asks for
+  task automatic power_up();
+    logic [15:0] identity;
+    #2;
+    rst_video_n = 1'b0;
+    rst_ring_n  = 1'b0;
+    trst_n      = 1'b0;
+    #250;
+    trst_n      = 1'b1;
+    #30;
+    rst_ring_n  = 1'b1;
+    @(posedge clk_video);
+    #1;
+    rst_video_n = 1'b1;
+    registers   = CONFIG_DEFAULT;
+    frame_set = CONFIG_DEFAULT;
+    fork
+      ring.resync();
+      tap.reset_by_tms();
+    join
+    #1000;
+    ring.read(REG_IDENTITY, identity);
+    search_shifts = int'(identity[15:8]);
+    search_range  = (search_shifts - 1) / 2;
+    if (identity[7:0] !== 8'h01 || search_shifts < 25 || search_shifts > 41 || search_shifts % 2 != 1) begin
+      bench_fail($sformatf("identity: register 12 reads %h", identity));
+    end
+    model = new(search_shifts);
+    wait_status_clear(16'h0003, "power-up copy");
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    scene   picture;
+    longint frame_cycles;
+    configure(frame_config(1920, 64));
+    picture = new(1920, 64, 3, 2);
+    picture.add_logo(1696, 8, 1856, 32);
+    picture.add_logo(0, 40, 192, 64);
+    picture.add_ticker(192, 40, 1920, 64, -4);
+    queue_frames(picture, 0, 5);
+    wait_frames_complete();
+    if (u_out_sink.frame_start_cycle.size() != 5) begin
+      bench_fail($sformatf("workload: %0d output frame starts, expected 5", u_out_sink.frame_start_cycle.size()));
+    end
+    frame_cycles = u_out_sink.frame_start_cycle[4] - u_out_sink.frame_start_cycle[3];
+    $display("workload: frame_cycles counted from the output frame start of frame 4 to that of frame 5");
+    $display("workload: background to output latency %0d cycles", latency_reference);
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("FIGURE frame_width 1920");
+    $display("FIGURE frame_lines 64");
+  endtask
+
+  // ==========================================================================
+  // Power virus
+  // ==========================================================================
+
+  task automatic run_virus();
+    scene picture;
+    configure(frame_config(1920, 16));
+    picture = new(1920, 16, 5, 0, 1'b1);
+    picture.add_caption(0, 0, 1920, 8, -7);
+    queue_frames(picture, 0, 3);
+    wait_output(0);
+    $display("virus: %0d clk_video cycles", cycle);
+    if (cycle >= 50_000) begin
+      bench_fail($sformatf("virus run took %0d cycles, over 50000", cycle));
+    end
+  endtask
+
+  // ==========================================================================
+  // Video reset
+  // ==========================================================================
+
+  task automatic run_reset_video();
+    scene        picture;
+    logic [15:0] status;
+    logic [13:0] bist;
+    logic        pending;
+    logic [59:0] prev[];
+    logic [59:0] next[];
+    logic [59:0] bg[];
+    logic [59:0] out[];
+
+    configure(frame_config(128, 32));
+    picture = news_scene(128, 32, 7);
+    queue_frames(picture, 0, 4);
+    wait_frame_started(4);
+    wait_cycles(300);
+    expect_snapshot(16'h0000, 16'd3, "before video reset");
+
+    // In mid-frame, with the offers withdrawn
+    wait_output(1024);
+    assert_video_reset(1'b1);
+    fork
+      tap_expect_idcode("during video reset");
+      begin
+        ring_expect(REG_IDENTITY, {8'(search_shifts), 8'h01}, "during video reset");
+        ring_expect(REG_WIDTH, 16'd128, "during video reset");
+        ring_write(REG_ALPHA_SHIFT, 16'd3);
+        ring_write(REG_CONTROL, CONTROL_APPLY);
+        ring_write(REG_CONTROL, CONTROL_SNAPSHOT);
+        ring.idle(20);
+        ring.read(REG_STATUS, status);
+        if (status[1:0] !== 2'b11) begin
+          bench_fail($sformatf("apply and snapshot should wait for the video reset, STATUS %h", status));
+        end
+      end
+    join
+    tap_bist_start(pending);
+    if (pending !== 1'b0) begin
+      bench_fail("memory BIST request pending before its start");
+    end
+    frame_set = registers;
+    queue_frames(picture, 4, 3);
+    release_video_reset();
+
+    // Requests held through the reset are served
+    #2000;
+    wait_status_clear(16'h0003, "after video reset");
+    ring_expect(REG_ERRORS, 16'h0000, "snapshot held through video reset");
+    ring_expect(REG_FRAME_COUNT, 16'd0, "snapshot held through video reset");
+    tap_bist_wait(bist, "start held through video reset");
+    if (bist[2:1] !== 2'b11 || bist[13:3] !== '0) begin
+      bench_fail($sformatf("BIST start held through video reset: status %b, expected done and aborted", bist));
+    end
+    wait_frames_complete();
+    expect_snapshot(16'h0000, 16'd3, "after video reset");
+
+    // Between frames, with source beats offered through the reset
+    picture.render(7, prev, next, bg);
+    push_frame(prev, next, bg, out, 128, 0, 6, 0);
+    wait_cycles(50);
+    if (s_prev_tvalid !== 1'b1 || s_next_tvalid !== 1'b1) begin
+      bench_fail("bench: sources not offered between frames");
+    end
+    assert_video_reset(1'b0);
+    ring_expect(REG_HEIGHT, 16'd32, "during second video reset");
+    queue_frames(picture, 7, 3);
+    wait_cycles(20);
+    if (s_prev_tvalid !== 1'b1 || s_bg_tvalid !== 1'b1) begin
+      bench_fail("bench: beats not offered through the video reset");
+    end
+    release_video_reset();
+    wait_frames_complete();
+    expect_snapshot(16'h0000, 16'd3, "after second video reset");
+    tap_bist_status(bist);
+    if (bist[0] !== 1'b0 || bist[2:1] === 2'b01) begin
+      bench_fail($sformatf("memory BIST ran or waits after video reset: status %b", bist));
+    end
+  endtask
+
+  // ==========================================================================
+  // Ring reset
+  // ==========================================================================
+
+  task automatic run_reset_ring();
+    scene        picture;
+    scene        wide;
+    logic [15:0] data;
+    logic [59:0] prev[];
+    logic [59:0] next[];
+    logic [59:0] bg[];
+    logic [59:0] out[];
+
+    configure(frame_config(128, 32));
+    picture = news_scene(128, 32, 9);
+    queue_frames(picture, 0, 6);
+    wait_frame_started(2);
+
+    // Cut a transaction between its header and data word
+    ring.drive(1'b1, {1'b1, 7'h1C, REG_WIDTH});
+    assert_ring_reset();
+    ring.drive(1'b1, 16'd256);
+    fork
+      tap_expect_idcode("during ring reset");
+      ring.idle(30);
+    join
+
+    // Release inside a run of words that all look like headers for this node
+    ring.drive(1'b1, 16'h9D02);
+    ring.drive(1'b1, 16'h9D03);
+    fork
+      release_ring_reset();
+      for (int i = 0; i < 8; i++) begin
+        ring.drive(1'b1, i[0] ? 16'h9D03 : 16'h9D02);
+      end
+    join
+    ring.resync();
+    expect_registers(CONFIG_DEFAULT, "after ring reset");
+    ring_expect(REG_STATUS, 16'h0000, "after ring reset");
+    ring_expect(REG_ERRORS, 16'h0000, "after ring reset");
+    ring_expect(REG_FRAME_COUNT, 16'h0000, "after ring reset");
+    ring.transaction(1'b1, 7'h1C, REG_HEIGHT, 16'h8123, data);
+    ring.transaction(1'b0, 7'h1E, REG_WIDTH, 16'h4321, data);
+    ring_write(REG_VOTE_MIN, 16'd9);
+    ring_expect(REG_VOTE_MIN, 16'd9, "after ring reset");
+
+    // A transaction in the first cycle after the reset is neither decoded nor forwarded
+    assert_ring_reset();
+    ring.idle(5);
+    release_ring_reset();
+    ring.write(REG_WIDTH, 16'd256);
+    ring.resync();
+    ring_expect(REG_WIDTH, 16'd1920, "transaction right after ring reset");
+
+    // Frames went on with the set applied before the resets
+    wait_frames_complete();
+    expect_snapshot(16'h0000, 16'd6, "after ring resets");
+
+    // The copy asked for by a video reset is served once the ring leaves reset
+    assert_ring_reset();
+    assert_video_reset(1'b1);
+    ring.idle(5);
+    release_video_reset();
+    #3000;
+    release_ring_reset();
+    ring.resync();
+    wait_status_clear(16'h0001, "copy held through ring reset");
+    frame_set = registers;
+    wide = news_scene(1920, 4, 13);
+    wide.render(0, prev, next, bg);
+    out = bg;
+    push_frame(prev, next, bg, out, 1920, ++frames_queued, 4 * 960, 2 * 960);
+    wait_output(0, 20_000);
+    assert_video_reset(1'b1);
+    release_video_reset();
+    #2000;
+    configure(frame_config(128, 32));
+    queue_frames(picture, 6, 2);
+    wait_frames_complete();
+  endtask
+
+  // ==========================================================================
+  // Test access port reset
+  // ==========================================================================
+
+  task automatic run_reset_tap();
+    scene        picture;
+    logic [3:0]  captured;
+    logic [63:0] data;
+    logic [13:0] bist;
+    logic        pending;
+    int          frame_beats;
+
+    configure(frame_config(128, 32));
+    picture     = news_scene(128, 32, 17);
+    frame_beats = 128 * 32 / 2;
+    queue_frames(picture, 0, 4);
+    wait_frame_started(2);
+
+    // In the middle of an instruction scan
+    tap.move(1'b1);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    tap.step(1'b0, 1'b1, captured[0]);
+    assert_tap_reset();
+    ring_expect(REG_WIDTH, 16'd128, "during TAP reset");
+    repeat (3) @(posedge tck);
+    if (tap_bus.tdo_en !== 1'b0) begin
+      bench_fail("tdo_en high during TAP reset");
+    end
+    release_tap_reset();
+
+    // Straight on after the reset, IDCODE is selected
+    tap.reset_by_tms();
+    tap.shift_dr(32, 64'h0, data);
+    if (data[31:0] !== IDCODE) begin
+      bench_fail($sformatf("IDCODE after TAP reset %h", data[31:0]));
+    end
+
+    // BIST started in mid-frame, TAP reset while it runs
+    wait_frame_started(4);
+    tap_bist_start(pending);
+    if (u_out_sink.remaining() < frame_beats / 8) begin
+      bench_fail("bench: BIST start came too late in the frame");
+    end
+    invalidate_state();
+    queue_frame(picture, 4);
+    queue_frames(picture, 5, 2);
+    wait_output(2 * frame_beats + frame_beats);
+    wait_cycles(2000);
+    if (u_out_sink.remaining() != 3 * frame_beats) begin
+      bench_fail("frames went on while BIST should be running");
+    end
+    assert_tap_reset();
+    repeat (4) @(posedge tck);
+    release_tap_reset();
+    tap.reset_by_tms();
+    tap_bist_status(bist);
+    if (bist[0] !== 1'b0) begin
+      bench_fail($sformatf("BIST request still pending after TAP reset, status %b", bist));
+    end
+    tap_bist_wait(bist, "BIST across a TAP reset");
+    if (bist[2:1] !== 2'b01 || bist[13:3] !== '0) begin
+      bench_fail($sformatf("BIST across a TAP reset: status %b, expected done without failures", bist));
+    end
+    wait_frames_complete();
+
+    // After a completed run a TAP reset starts nothing
+    assert_tap_reset();
+    repeat (3) @(posedge tck);
+    release_tap_reset();
+    tap.reset_by_tms();
+    queue_frames(picture, 7, 3);
+    wait_frames_complete();
+    tap_bist_status(bist);
+    if (bist[2:0] !== 3'b010) begin
+      bench_fail($sformatf("BIST status after a further TAP reset: %b", bist));
+    end
+    expect_snapshot(16'h0000, 16'd10, "after TAP resets");
+  endtask
+
+  // ==========================================================================
+  // Output backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    scene picture;
+    configure(frame_config(256, 32));
+    picture = news_scene(256, 32, 21);
+
+    queue_frames(picture, 0, 2);
+    wait_output(0);
+    if (latency_reference < 0) begin
+      bench_fail("no background beat was timed");
+    end
+    $display("backpressure: background to output latency %0d cycles", latency_reference);
+
+    u_out_sink.set_ready(1, 50);
+    queue_frames(picture, 2, 2);
+    wait_output(0);
+
+    u_out_sink.set_ready(2);
+    queue_frames(picture, 4, 1);
+    wait_output(0);
+
+    latency_strict = 1'b0;
+    u_out_sink.set_ready(1, 85);
+    u_prev_source.gap_percent = 15;
+    u_next_source.gap_percent = 10;
+    u_bg_source.gap_percent   = 20;
+    queue_frames(picture, 5, 1);
+    wait_output(0);
+
+    latency_strict            = 1'b1;
+    u_prev_source.gap_percent = 0;
+    u_next_source.gap_percent = 0;
+    u_bg_source.gap_percent   = 0;
+    u_out_sink.set_ready(0);
+    latency_checked = 0;
+    queue_frames(picture, 6, 1);
+    wait_output(0);
+    if (latency_checked < 256 * 32 / 2 - 8) begin
+      bench_fail($sformatf("only %0d beats timed after backpressure", latency_checked));
+    end
+    $display("backpressure: longest background to output time %0d cycles", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Malformed streams
+  // ==========================================================================
+
+  task automatic error_frame(input scene picture, input int n, input logic [15:0] errors);
+    queue_frame(picture, n);
+    wait_frames_complete();
+    expect_snapshot(errors, 16'(n + 1), $sformatf("error frame %0d", n));
+  endtask
+
+  task automatic add_fault(input int stream, input fault_kind_t kind, input int position);
+    stream_fault_t fault;
+    fault.stream   = stream;
+    fault.kind     = kind;
+    fault.position = position;
+    faults.push_back(fault);
+  endtask
+
+  task automatic run_stream_errors();
+    scene picture;
+    int   line;
+    configure(frame_config(128, 32));
+    picture = news_scene(128, 32, 29);
+    line    = 64;
+
+    error_frame(picture, 0, 16'h0000);
+
+    add_fault(0, FAULT_TLAST_EARLY, 3 * line + 10);
+    error_frame(picture, 1, 16'h0001);
+
+    add_fault(1, FAULT_TLAST_MISSING, 5 * line + line - 1);
+    error_frame(picture, 2, 16'h0008);
+
+    add_fault(2, FAULT_TUSER_MIDDLE, 100);
+    error_frame(picture, 3, 16'h0080);
+
+    add_fault(0, FAULT_JUNK_BEFORE, 3);
+    add_fault(2, FAULT_JUNK_BEFORE, 2);
+    error_frame(picture, 4, 16'h0104);
+
+    add_fault(0, FAULT_TUSER_MIDDLE, 700);
+    add_fault(1, FAULT_TLAST_EARLY, 1000);
+    add_fault(2, FAULT_TLAST_MISSING, 32 * line - 1);
+    error_frame(picture, 5, 16'h004A);
+
+    add_fault(1, FAULT_JUNK_BEFORE, 1);
+    add_fault(0, FAULT_TLAST_MISSING, line - 1);
+    add_fault(2, FAULT_TLAST_EARLY, 0);
+    error_frame(picture, 6, 16'h0061);
+
+    error_frame(picture, 7, 16'h0000);
+  endtask
+
+  // ==========================================================================
+  // Configuration through the ring
+  // ==========================================================================
+
+  task automatic expect_legal(input logic [7:0] address, input logic [15:0] written, input logic [15:0] expected);
+    ring_write(address, written);
+    ring_expect(address, expected, $sformatf("legalised write of %0d", written));
+  endtask
+
+  task automatic run_ring_config();
+    scene        picture;
+    scene        enlarged;
+    config_t     set;
+    logic [15:0] data;
+    logic [7:0]  refused;
+    logic [7:0]  unmapped[6];
+
+    // Reset values and fixed registers
+    expect_registers(CONFIG_DEFAULT, "reset value");
+    ring_expect(REG_CONTROL, 16'h0000, "reset value");
+    ring_expect(REG_STATUS, 16'h0000, "reset value");
+    ring_expect(REG_ERRORS, 16'h0000, "reset value");
+    ring_expect(REG_FRAME_COUNT, 16'h0000, "reset value");
+    unmapped = '{8'h0A, 8'h0F, 8'h13, 8'h20, 8'h7F, 8'hFF};
+    foreach (unmapped[i]) begin
+      ring_write(unmapped[i], 16'h55AA);
+      ring_expect(unmapped[i], 16'h0000, "unmapped address");
+    end
+    ring_write(REG_IDENTITY, 16'h1234);
+    ring_write(REG_STATUS, 16'hFFFF);
+    ring_write(REG_ERRORS, 16'hFFFF);
+    ring_write(REG_FRAME_COUNT, 16'hFFFF);
+    ring_write(REG_CONTROL, 16'hFFFC);
+    ring_expect(REG_IDENTITY, {8'(search_shifts), 8'h01}, "read-only write");
+    ring_expect(REG_STATUS, 16'h0000, "read-only write");
+    ring_expect(REG_ERRORS, 16'h0000, "read-only write");
+    ring_expect(REG_FRAME_COUNT, 16'h0000, "read-only write");
+
+    // Field widths
+    for (int address = REG_WIDTH; address <= REG_ALPHA_SHIFT; address++) begin
+      ring_write(8'(address), 16'hFFFF);
+    end
+    expect_registers(registers, "all ones written");
+    for (int address = REG_WIDTH; address <= REG_ALPHA_SHIFT; address++) begin
+      ring_write(8'(address), 16'h0000);
+    end
+    expect_registers(registers, "zeros written");
+
+    // Legalised sizes
+    expect_legal(REG_WIDTH, 16'd31, 16'd64);
+    expect_legal(REG_WIDTH, 16'd95, 16'd64);
+    expect_legal(REG_WIDTH, 16'd100, 16'd96);
+    expect_legal(REG_WIDTH, 16'd1919, 16'd1888);
+    expect_legal(REG_WIDTH, 16'd1951, 16'd1920);
+    expect_legal(REG_WIDTH, 16'd2047, 16'd1920);
+    expect_legal(REG_WIDTH, 16'hF8C8, 16'd192);
+    expect_legal(REG_HEIGHT, 16'd7, 16'd16);
+    expect_legal(REG_HEIGHT, 16'd23, 16'd16);
+    expect_legal(REG_HEIGHT, 16'd100, 16'd96);
+    expect_legal(REG_HEIGHT, 16'd1079, 16'd1072);
+    expect_legal(REG_HEIGHT, 16'd1087, 16'd1080);
+    expect_legal(REG_HEIGHT, 16'd2047, 16'd1080);
+    expect_legal(REG_HEIGHT, 16'hFC10, 16'd1040);
+
+    // Other nodes' transactions pass, and a third word in a row is not decoded
+    ring.transaction(1'b1, 7'h1C, REG_WIDTH, 16'd256, data);
+    ring.transaction(1'b0, 7'h1E, REG_HEIGHT, 16'h4321, data);
+    ring.transaction(1'b1, 7'h3D, REG_HEIGHT, 16'd640, data);
+    ring_expect(REG_WIDTH, 16'd192, "other node's write");
+    ring_expect(REG_HEIGHT, 16'd1040, "other node's write");
+    ring.drive(1'b1, {1'b1, RING_NODE, REG_WIDTH});
+    ring.drive(1'b1, 16'd128);
+    ring.drive(1'b1, {1'b1, RING_NODE, REG_HEIGHT});
+    ring.drive(1'b1, 16'd64);
+    ring.idle(1);
+    registers.width = 11'd128;
+    ring_expect(REG_WIDTH, 16'd128, "protocol error");
+    ring_expect(REG_HEIGHT, 16'd1040, "protocol error");
+
+    // Frames under set A, then set B applied in mid-frame
+    configure(frame_config(128, 32));
+    picture = news_scene(128, 32, 31);
+    queue_frames(picture, 0, 3);
+    wait_frame_started(3);
+    set                 = frame_config(128, 32);
+    set.match_threshold = 10'd40;
+    set.edge_threshold  = 10'd48;
+    set.edge_min        = 7'd6;
+    set.alpha_shift     = 3'd1;
+    configure(set);
+    queue_frame(picture, 3);
+    wait_frame_started(4);
+
+    // Apply while pending is refused, and a write after it changes nothing applied
+    ring_write(REG_ALPHA_SHIFT, 16'd3);
+    refused_count(refused);
+    ring_write(REG_CONTROL, CONTROL_APPLY);
+    ring_write(REG_CONTROL, CONTROL_APPLY);
+    ring_write(REG_ALPHA_SHIFT, 16'd5);
+    set = registers;
+    set.alpha_shift = 3'd3;
+    wait_status_clear(16'h0001, "refused apply");
+    ring_read_refused(refused + 8'd1, "apply while pending");
+    frame_set = set;
+    queue_frame(picture, 4);
+    wait_frame_started(5);
+    apply_registers();
+    queue_frame(picture, 5);
+    wait_frame_started(6);
+
+    // Size increase invalidates the state
+    ring_write(REG_WIDTH, 16'd256);
+    ring_write(REG_HEIGHT, 16'd64);
+    apply_registers();
+    enlarged = news_scene(256, 64, 33);
+    queue_frame(enlarged, 0);
+    queue_frames(enlarged, 1, 2);
+    wait_frame_started(9);
+
+    // Size decrease, with a snapshot held off by one pending
+    ring_write(REG_WIDTH, 16'd128);
+    ring_write(REG_HEIGHT, 16'd32);
+    apply_registers();
+    queue_frame(picture, 6);
+    queue_frame(picture, 7);
+    wait_frames_complete();
+    ring_write(REG_CONTROL, CONTROL_SNAPSHOT);
+    ring_write(REG_CONTROL, CONTROL_SNAPSHOT);
+    wait_status_clear(16'h0002, "double snapshot");
+    ring_read_refused(refused + 8'd1, "snapshot while pending");
+    ring_expect(REG_FRAME_COUNT, 16'd11, "frame count");
+    ring_expect(REG_ERRORS, 16'h0000, "errors");
+  endtask
+
+  task automatic ring_read_refused(input logic [7:0] expected, input string what);
+    logic [7:0] count;
+    refused_count(count);
+    if (count !== expected) begin
+      bench_fail($sformatf("%s: refused counter %0d, expected %0d", what, count, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Frame sizes
+  // ==========================================================================
+
+  task automatic size_run(input int width, input int height, input int count, input int seed);
+    scene picture;
+    wait_frames_complete();
+    configure(frame_config(width, height));
+    picture = news_scene(width, height, seed);
+    if (height >= 256) begin
+      for (int y = 96; y + 40 < height - 24; y += 160) begin
+        picture.add_logo(0, y, width, y + 24);
+        picture.add_ticker(0, y + 64, width, y + 88, (y / 160) % 2 == 0 ? -3 : 5);
+      end
+    end
+    queue_frame(picture, 0);
+    queue_frames(picture, 1, count - 1);
+  endtask
+
+  task automatic run_frame_sizes();
+    size_run(64, 16, 3, 41);
+    size_run(1920, 16, 3, 43);
+    size_run(64, 1080, 3, 47);
+    size_run(96, 24, 2, 53);
+    size_run(640, 40, 2, 59);
+    size_run(64, 16, 2, 61);
+    wait_frames_complete();
+  endtask
+
+  // ==========================================================================
+  // Memory BIST from the TAP
+  // ==========================================================================
+
+  task automatic run_bist();
+    scene        picture;
+    logic [63:0] data;
+    logic [13:0] bist;
+    logic        pending;
+    int          frame_beats;
+    longint      gap;
+
+    // Identification and bypass
+    tap.shift_dr(32, 64'h0, data);
+    if (data[31:0] !== IDCODE) begin
+      bench_fail($sformatf("IDCODE after Test-Logic-Reset %h", data[31:0]));
+    end
+    tap_expect_idcode("IDCODE instruction");
+    tap_instruction(IR_BYPASS);
+    tap.shift_dr(9, 64'h0B5, data);
+    if (data[8:0] !== 9'h16A) begin
+      bench_fail($sformatf("BYPASS returned %h", data[8:0]));
+    end
+    tap_instruction(4'b0110);
+    tap.shift_dr(9, 64'h14B, data);
+    if (data[8:0] !== 9'h096) begin
+      bench_fail($sformatf("unused instruction returned %h, expected BYPASS", data[8:0]));
+    end
+    tap_bist_status(bist);
+    if (bist[2:0] !== 3'b000) begin
+      bench_fail($sformatf("BIST status before any run %b", bist));
+    end
+
+    configure(frame_config(256, 32));
+    picture     = news_scene(256, 32, 67);
+    frame_beats = 256 * 32 / 2;
+    queue_frames(picture, 0, 3);
+    wait_frame_started(3);
+    wait_output(frame_beats * 3 / 4);
+
+    tap_bist_start(pending);
+    if (pending !== 1'b0) begin
+      bench_fail("BIST request pending before its start");
+    end
+    if (u_out_sink.remaining() < frame_beats / 8) begin
+      bench_fail("bench: BIST start came too late in the frame");
+    end
+    invalidate_state();
+    queue_frame(picture, 3);
+    queue_frames(picture, 4, 2);
+    tap_bist_status(bist);
+    if (bist[0] !== 1'b1 || bist[1] !== 1'b0) begin
+      bench_fail($sformatf("BIST status while running %b, expected busy", bist));
+    end
+
+    // Streams held off while the engine owns the memories
+    wait_output(3 * frame_beats);
+    wait_cycles(100);
+    u_prev_source.window_count = 0;
+    u_next_source.window_count = 0;
+    u_bg_source.window_count   = 0;
+    bist_window                = 1'b1;
+
+    // March C- over four groups lasts at least MARCH_CYCLES, and the status is read
+    // over the slow TAP, so streams are judged over the run's known minimum length
+    wait_cycles(MARCH_CYCLES - 1000);
+    bist_window = 1'b0;
+    if (bist_window_out != 0 || u_prev_source.window_count > 2 || u_next_source.window_count > 2 ||
+        u_bg_source.window_count > 2) begin
+      bench_fail($sformatf("streams moved during BIST: %0d output cycles, %0d %0d %0d input beats", bist_window_out,
+                           u_prev_source.window_count, u_next_source.window_count, u_bg_source.window_count));
+    end
+    tap_bist_wait(bist, "BIST in mid-stream");
+    if (bist[2:1] !== 2'b01 || bist[13:3] !== '0) begin
+      bench_fail($sformatf("BIST status %b, expected done without failures", bist));
+    end
+
+    wait_frames_complete();
+    gap = u_out_sink.frame_start_cycle[3] - u_out_sink.frame_start_cycle[2] - frame_beats;
+    $display("bist: %0d cycles between frames around the run", gap);
+    if (gap < MARCH_CYCLES) begin
+      bench_fail($sformatf("only %0d cycles between frames, March C- over four groups needs %0d", gap, MARCH_CYCLES));
+    end
+    tap_expect_idcode("after BIST");
+  endtask
+
+  // ==========================================================================
+  // Review cases
+  // ==========================================================================
+
+  function automatic int signed_vector(logic [11:0] entry);
+    return int'($signed(entry[5:0]));
+  endfunction
+
+  task automatic expect_tile(input int row, input int column, input int vector, input logic [1:0] layer,
+                             input string what);
+    logic [11:0] entry;
+    entry = model.tile_entry(row, column);
+    if (signed_vector(entry) != vector || entry[11:10] !== layer) begin
+      bench_fail($sformatf("%s: model tile (%0d, %0d) holds vector %0d layer %0d, expected %0d and %0d", what, row, column,
+                           signed_vector(entry), entry[11:10], vector, layer));
+    end
+  endtask
+
+  task automatic expect_votes(input int first_line, input int last_line, input int segment, input int vector,
+                              input string what);
+    int votes;
+    int got;
+    votes = 0;
+    for (int line = first_line; line <= last_line; line++) begin
+      got = model.segment_vote(line, segment);
+      if (got >= 0 && got != vector + search_range) begin
+        bench_fail($sformatf("%s: model segment %0d of line %0d voted %0d, expected %0d", what, segment, line,
+                             got - search_range, vector));
+      end
+      votes += (got >= 0) ? 1 : 0;
+    end
+    if (votes < (last_line - first_line + 1) / 3) begin
+      bench_fail($sformatf("%s: only %0d votes from segment %0d", what, votes, segment));
+    end
+  endtask
+
+  // Widths alternate, so that each ticker starts from invalid state
+  task automatic review_ticker(input int width, input int vector, input int seed, input string what);
+    scene picture;
+    int   last;
+    wait_frames_complete();
+    configure(frame_config(width, 32));
+    picture = new(width, 32, seed, 1);
+    picture.add_ticker(0, 0, width, 32, vector);
+    last = width / 32 - 1;
+    queue_frames(picture, 0, 4);
+    expect_votes(0, 31, 0, vector, what);
+    expect_votes(0, 31, 3, vector, what);
+    expect_votes(0, 31, last, vector, what);
+    expect_tile(0, 0, vector, LAYER_SCROLL, what);
+    expect_tile(0, last, vector, LAYER_SCROLL, what);
+  endtask
+
+  task automatic run_review_cases();
+    scene   picture;
+    int     opaque;
+    logic [5:0] block;
+
+    // Static label ending inside a ticker tile. Both fill the tile row and
+    // carry fine single-pixel text, so every text line of tile 6 is
+    // distinctive enough to vote for the ticker.
+    configure(frame_config(320, 16));
+    picture = new(320, 16, 75, 0);
+    picture.add_label(0, 0, 200, 16, 1);
+    picture.add_ticker(200, 0, 320, 16, -6, 1);
+    queue_frame(picture, 0);
+    queue_frames(picture, 1, 3);
+    expect_tile(0, 6, -6, LAYER_SCROLL, "static label beside a ticker");
+    for (int row = 0; row < 2; row++) begin
+      block = model.block_entry(row, 24);
+      if (block[5:4] !== LAYER_STATIC) begin
+        bench_fail($sformatf("static label beside a ticker: model block (%0d, 24) has layer %0d", row, block[5:4]));
+      end
+    end
+
+    // Odd vectors, then the full range both ways
+    review_ticker(256, -5, 73, "odd vector ticker");
+    review_ticker(288, 7, 79, "odd vector ticker");
+    review_ticker(256, search_range, 83, "ticker at the search range");
+    review_ticker(288, -search_range, 89, "ticker at the search range");
+
+    // Static logo over a pan votes 0 and reaches full scale
+    wait_frames_complete();
+    configure(frame_config(256, 32));
+    picture = new(256, 32, 97, 3);
+    picture.add_logo(128, 0, 224, 32);
+    queue_frame(picture, 0);
+    queue_frames(picture, 1, 3);
+    expect_votes(0, 31, 5, 0, "static logo");
+    expect_tile(0, 5, 0, LAYER_STATIC, "static logo");
+    opaque = 0;
+    foreach (last_out[i]) begin
+      for (int p = 0; p < 2; p++) begin
+        if (last_out[i][30*p +: 30] === last_prev[i][30*p +: 30] && last_out[i][30*p +: 30] !== last_bg[i][30*p +: 30]) begin
+          opaque++;
+        end
+      end
+    end
+    if (opaque < 100) begin
+      bench_fail($sformatf("static logo: only %0d pixels reached full scale in the model", opaque));
+    end
+
+    // Frames of one tile row back to back
+    wait_frames_complete();
+    configure(frame_config(64, 16));
+    picture = news_scene(64, 16, 101);
+    queue_frame(picture, 0);
+    queue_frames(picture, 1, 5);
+    wait_frames_complete();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  // Each test runs in a process of its own, which keeps every generated
+  // function small enough for the C++ compiler
+  bit powered = 1'b0;
+
+  task automatic finish_test();
+    wait_output(0);
+    if (u_out_sink.mismatches != 0) begin
+      bench_fail($sformatf("%0d output beats wrong", u_out_sink.mismatches));
+    end
+    $display("%s: %0d clk_video cycles, %0d output beats, %0d of them composited", test_name, cycle, u_out_sink.received,
+             u_out_sink.composited);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload":      watchdog_cycles = 400_000;
+      "virus":         watchdog_cycles = 60_000;
+      "frame_sizes":   watchdog_cycles = 260_000;
+      "review_cases":  watchdog_cycles = 150_000;
+      "backpressure":  watchdog_cycles = 150_000;
+      "reset_video", "reset_ring", "reset_tap", "stream_errors", "ring_config", "bist": watchdog_cycles = 120_000;
+      default:         bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    power_up();
+    powered = 1'b1;
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "virus") begin
+      run_virus();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "reset_video") begin
+      run_reset_video();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "reset_ring") begin
+      run_reset_ring();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "reset_tap") begin
+      run_reset_tap();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "stream_errors") begin
+      run_stream_errors();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "ring_config") begin
+      run_ring_config();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "frame_sizes") begin
+      run_frame_sizes();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "bist") begin
+      run_bist();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "review_cases") begin
+      run_review_cases();
+      finish_test();
+    end
+  end
+
+endmodule
