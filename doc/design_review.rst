@@ -7,7 +7,9 @@ Topi-OVL Design Review
 
 Before design work the plan was reviewed from the requirements and the plan alone. Each finding in
 Table 1 is a fault shown with a concrete failing case, and each has been fixed in the Topi-OVL
-Specification. Nothing has been run yet, so all covers are planned.
+Specification. The state of each cover is given with the commit or run that gave it. The bench
+results are for the RTL under Verilator. Gate-level runs, the clock tree, routing and sign-off have
+not been run yet.
 
 .. table:: Table 1. Findings of the plan review
 
@@ -15,81 +17,81 @@ Specification. Nothing has been run yet, so all covers are planned.
    ID    Failing case                                  Severity  Fix                                       Cover
    ====  ============================================  ========  ========================================  ==============================
    R1    A static label ending inside a ticker tile    Serious   A block whose layer is STATIC uses a      Bench run review_cases
-         (v = -6) is composited along the tile                   vector of 0.                              (planned)
+         (v = -6) is composited along the tile                   vector of 0.                              (passes on RTL, commit 3feffa5)
          vector, so its edge doubles.
 
    R2    Toggle synchronizers start a BIST run in      Serious   Four-phase level handshakes in place of   Bench runs reset_tap,
          mid-frame after a TAP reset, and take a ring            toggles. A reset lowers the requests of   reset_ring and reset_video
-         reset as an apply.                                      its side and raises none.                 (planned)
+         reset as an apply.                                      its side and raises none.                 (passes on RTL, commit 3feffa5)
 
    R3    A ring write after an apply but before the    Serious   Registers always writable, a staging set  Bench run ring_config
-         video side takes it is lost without a                   frozen while pending, a readable pending  (planned)
+         video side takes it is lost without a                   frozen while pending, a readable pending  (passes on RTL, commit 3feffa5)
          report.                                                 bit, refused applies counted.
 
    R4    One copy instant splits a frame between       Serious   Each frame keeps its set in all units     Bench run frame_sizes
-         units after a size change, so ``tlast`` is              from its start to its completion.         (planned)
+         units after a size change, so ``tlast`` is              from its start to its completion.         (passes on RTL, commit 3feffa5)
          missed and the last rows are never written.
 
-   R5    A ring reset released between header and      Serious   An idle cycle between transactions.       Bench run reset_ring (planned)
+   R5    A ring reset released between header and      Serious   An idle cycle between transactions.       Bench run reset_ring (passes on RTL, commit 3feffa5)
          data makes the data word a header, and all              After reset the node waits for one
          later pairs are off by one.                             before decoding.
 
    R6    After 1280x720 frames, 1920x1080 frames       Serious   A change of width or height invalidates   Bench run frame_sizes, also on
          composite on unwritten state beyond the old             the state.                                the netlist from random
-         size.                                                                                             memories (planned)
+         size.                                                                                             memories (RTL passes, commit 3feffa5; netlist not run)
 
    R7    The west group, 17,900 cells in 883 x         Serious   At least 1,200 um of the band for the     CI floorplan check, density of
          650 um, reaches 69% local density before                west group, strips pushed east.           the west group under 60%
-         repair.                                                                                           (planned)
+         repair.                                                                                           (passes: 45.2%, run 3)
 
    R8    A stage budget of 7.9 ns left out scan-flop   Serious   A stage budget of 6.6 ns, rank spread     Sign-off timing at the slow
-         overhead, and a one-cycle rank tree needs               over several cycles.                      corner (planned)
+         overhead, and a one-cycle rank tree needs               over several cycles.                      corner (placed func -0.315 ns, run 3; sign-off not run)
          about 12 ns.
 
    R9    A shared clock and register floor of 27 mW    Serious   Natural picture statistics in the         Power-ratio check on the
          brings a random-frame workload close to the             workload, gating of rarely loaded         synthesized and final netlists
-         virus, ratio near 1.0.                                  registers.                                (planned)
+         virus, ratio near 1.0.                                  registers.                                (not run yet)
 
    R10   Alpha with truncation and a shift of 4 stops  Minor     Each step moves at least one code.        Bench run review_cases, opaque
-         at 240.                                                                                           overlay (planned)
+         at 240.                                                                                           overlay (passes on RTL, commit 3feffa5)
 
    R11   An odd vector (v = -5) moves the overlay by   Minor     Each sample of an odd vector is the mean  Bench run review_cases,
-         3 and 2 pixels, half a pixel off.                       of its two nearest pixels.                odd-vector ticker (planned)
+         3 and 2 pixels, half a pixel off.                       of its two nearest pixels.                odd-vector ticker (passes on RTL, commit 3feffa5)
 
    R12   Taps and segments at the line ends reach      Minor     Taps clamped by position, end segments    Bench run review_cases,
-         into the neighbouring line (v = -12 at x                scored on 32 - R pixels at all shifts.    tickers at +R and -R (planned)
+         into the neighbouring line (v = -12 at x                scored on 32 - R pixels at all shifts.    tickers at +R and -R (passes on RTL, commit 3feffa5)
          1914 to 1919).
 
    R13   Registering only the broadcast next-frame     Minor     The previous-frame taps pass the same     Bench run review_cases, static
-         luma makes a static logo vote +2.                       stage.                                    logo votes 0 (planned)
+         luma makes a static logo vote +2.                       stage.                                    logo votes 0 (passes on RTL, commit 3feffa5)
 
    R14   A 64x16 frame reads its tile row before the   Minor     A frame starts only after the previous    Bench run frame_sizes
-         previous frame has written it.                          frame's last state write.                 (planned)
+         previous frame has written it.                          frame's last state write.                 (passes on RTL, commit 3feffa5)
 
-   R15   BIST entry and exit access the SRAMs within   Minor     The engine starts at a drained frame      Bench run bist (planned)
+   R15   BIST entry and exit access the SRAMs within   Minor     The engine starts at a drained frame      Bench run bist (passes on RTL, commit 3feffa5)
          one cycle of a change of ``A_BIST_EN``.                 boundary, with enables low two cycles
                                                                  each side.
 
    R16   The SRAM hold time is 1.05 to 1.22 ns on      Minor     Constant masks, repair at the bus roots,  Sign-off hold at the fast
-         data and mask, not 0.85 ns.                             SRAM clocks 0.1 to 0.3 ns early.          corner (planned)
+         data and mask, not 0.85 ns.                             SRAM clocks 0.1 to 0.3 ns early.          corner (not run)
 
    R17   BIST on all 11 SRAMs at once draws about      Minor     BIST in four groups of at most three      BIST on the final netlist with
-         95 mW, twice the virus's standard-cell                  memories.                                 its IR map (planned)
+         95 mW, twice the virus's standard-cell                  memories.                                 its IR map (not run)
          power.
 
-   R18   Utilization was counted with scan flops       Minor     54% is measured after the scan swap,      CI floorplan check (planned)
+   R18   Utilization was counted with scan flops       Minor     54% is measured after the scan swap,      CI floorplan check (passes: 53.4%, run 3)
          before the scan swap.                                   before the clock tree.
 
    R19   A grid like the stock one gives about 22 to   Minor     TopMetal1 about 10% and Metal5 about 5%   Sign-off IR drop on the virus
          35 mV at 1.25 times the virus power.                    of the area for each net.                 run with the five taps only
-                                                                                                           (planned)
+                                                                                                           (not run)
    ====  ============================================  ========  ========================================  ==============================
 
 2 Further Cases
 ===============
 
 A second reading of the plan found the four cases in Table 2. They are fixed in the Topi-OVL
-Specification, and their covers are planned.
+Specification and the constraints.
 
 .. table:: Table 2. Further cases
 
@@ -97,20 +99,20 @@ Specification, and their covers are planned.
    ID    Failing case                                  Severity  Fix                                       Cover
    ====  ============================================  ========  ========================================  ==============================
    R20   A request held high through its receiver's    Serious   A receiver serves a request that is high  Bench runs reset_video and
-         reset is not served, and the handshake                  when its reset ends. A BIST start high    reset_ring (planned)
+         reset is not served, and the handshake                  when its reset ends. A BIST start high    reset_ring (passes on RTL, commit 3feffa5)
          deadlocks.                                              at a video reset is acknowledged as
                                                                  aborted without a run.
 
    R21   After a video reset the sources and the       Serious   Each input discards beats until           Bench runs reset_video and
-         background can stay one frame apart.                    ``tuser``, and a frame starts only when   stream_errors (planned)
+         background can stay one frame apart.                    ``tuser``, and a frame starts only when   stream_errors (passes on RTL, commit 3feffa5)
                                                                  all three inputs present ``tuser``.
 
    R22   Scan capture (``test_mode`` 1, ``scan_en``    Serious   The shift constraints fix only            Sign-off timing in shift mode
-         0) is timed in no mode, because shift mode              ``test_mode`` at 1 and leave ``scan_en``  (planned)
+         0) is timed in no mode, because shift mode              ``test_mode`` at 1 and leave ``scan_en``  (placed shift +9.26 ns, run 3; sign-off not run)
          held ``scan_en`` at 1.                                  free, so shift and capture are timed for
                                                                  setup and hold, with no exceptions
                                                                  between ring and video registers.
 
-   R23   A ring reset during an apply can change the   Serious   The staging set has no reset and is       Bench run reset_ring (planned)
+   R23   A ring reset during an apply can change the   Serious   The staging set has no reset and is       Bench run reset_ring (passes on RTL, commit 3feffa5)
          staging set while the video side copies it.             loaded only when no apply is pending.
    ====  ============================================  ========  ========================================  ==============================

@@ -23,14 +23,14 @@ tree, routing, GDS and a whole sign-off run have not been made yet, so every
 layout, timing and deck check of the sign-off tool is still open. The RTL is
 not frozen.
 
-The following table gives the targets and the measured results. Figures come
-from commit feee463 unless the run column says otherwise.
+The following table gives the targets and the measured results. Layout
+figures come from run 3 (commit feee463), bench figures from commit 3feffa5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Logic cells (synthesis) | about 33,000 | 33,240 at SEARCH_SHIFTS 27 | run 1, `signoff run --only size` |
 | Search shifts | 25 to 41, odd | 27 (scroll range 13 pixels a frame) | run 1 |
-| Frame time, 1080p projection | 1,100,000 cycles | 1,037,344 (61,472 cycles for 1920x64) | bench workload, commit 73ee5b9 at 33 shifts |
+| Frame time, 1080p projection | 1,100,000 cycles | 1,037,289 (61,469 cycles for 1920x64) | bench workload, commit 3feffa5 |
 | Background to output latency | 16 cycles | 8 cycles, fixed | bench workload and backpressure |
 | Utilization after scan swap | 54% | 53.4% | run 3, `make check-floorplan` |
 | West region density before repair | about 60% | 45.2% | run 3 |
@@ -44,6 +44,18 @@ from commit feee463 unless the run column says otherwise.
 | DRC, LVS, antenna | clean | not run | |
 
 Runs are listed in `runs/runs.rst` with a record of each.
+
+Open items, each also in `signoff/pending` where the sign-off tool judges it:
+
+- Every bench run passes on the RTL under Verilator, but on the RTL as Yosys
+  reads it (the first step of the mutant check) every run has a few wrong
+  beats in the first frame that uses stored state. Until the cause is found the
+  synthesized netlist is suspect, and no mutant has been drawn.
+- Coverage, gate-level simulation, the power ratio, and all layout, timing and
+  deck checks have not been run.
+- The worst placed paths (run 3) are the compositing read's bank select across
+  both strips, a pixel-path register that synthesis merged into a search
+  register, and the SAD restart fan-out.
 
 ## Building
 
