@@ -155,8 +155,10 @@ module topi_block_state
       older_word   <= current_word;
       older_layers <= current_layers;
     end
-    if (bg_step && bg_x_beat[3:0] == 4'd0) begin
-      current_layers[2*bg_x_beat[4] +: 2] <= tile_layer;
+    for (int i = 0; i < 2; i++) begin
+      if (bg_step && bg_x_beat[3:0] == 4'd0 && bg_x_beat[4] == 1'(i)) begin
+        current_layers[2*i +: 2] <= tile_layer;
+      end
     end
   end
 
@@ -350,8 +352,11 @@ module topi_block_state
 
   // The word register doubles as the one-word write buffer
   always_ff @(posedge clk) begin
-    if (judge) begin
-      new_word[6*done_block[2:0] +: 6] <= {new_layer, new_confidence};
+    // Constant slices only
+    for (int i = 0; i < 8; i++) begin
+      if (judge && done_block[2:0] == 3'(i)) begin
+        new_word[6*i +: 6] <= {new_layer, new_confidence};
+      end
     end
     if (judge && done_word_end) begin
       write_bank    <= done_bank;

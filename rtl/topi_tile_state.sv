@@ -352,8 +352,12 @@ module topi_tile_state
 
   // The word register doubles as the one-word write buffer
   always_ff @(posedge clk) begin
-    if (phase == VOTE_JUDGE) begin
-      new_word[12*accum_tile[0] +: 12] <= {new_layer, new_confidence, new_vector};
+    // Constant slices only, because a computed write slice leaves Yosys a
+    // shift with a negative base that Verilator misreads
+    for (int i = 0; i < 2; i++) begin
+      if (phase == VOTE_JUDGE && accum_tile[0] == 1'(i)) begin
+        new_word[12*i +: 12] <= {new_layer, new_confidence, new_vector};
+      end
     end
     if (phase == VOTE_JUDGE && cast_word_end) begin
       write_bank    <= update_bank;
