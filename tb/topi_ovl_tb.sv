@@ -194,11 +194,12 @@ module topi_ovl_tb;
   // Bench state
   // ==========================================================================
 
+  localparam int LATENCY_LIMIT     = 16;
+  localparam int MARCH_CYCLES      = 4 * 10 * 512;
+
   // The search size is read from IDENTITY at power-up, as integration software would
   int            search_shifts     = 0;
   int            search_range      = 0;
-  localparam int LATENCY_LIMIT = 16;
-  localparam int MARCH_CYCLES  = 4 * 10 * 512;
 
   topi_model     model;
   config_t       registers;
@@ -276,10 +277,6 @@ module topi_ovl_tb;
     if (bist_window && m_out_tvalid) begin
       bist_window_out++;
     end
-  end
-
-  initial begin
-    $timeformat(-9, 1, " ns", 12);
   end
 
   always @(posedge clk_video) begin
@@ -720,7 +717,7 @@ module topi_ovl_tb;
     @(posedge tck);
     #70;
     tap_bus.tms = 1'b1;
-    trst_n    = 1'b1;
+    trst_n      = 1'b1;
   endtask
 
   // All three domains from reset, then the copy that the video domain asks for
@@ -738,7 +735,7 @@ module topi_ovl_tb;
     #1;
     rst_video_n = 1'b1;
     registers   = CONFIG_DEFAULT;
-    frame_set = CONFIG_DEFAULT;
+    frame_set   = CONFIG_DEFAULT;
     fork
       ring.resync();
       tap.reset_by_tms();
@@ -1005,8 +1002,7 @@ module topi_ovl_tb;
       bench_fail("bench: BIST start came too late in the frame");
     end
     invalidate_state();
-    queue_frame(picture, 4);
-    queue_frames(picture, 5, 2);
+    queue_frames(picture, 4, 3);
     wait_output(2 * frame_beats + frame_beats);
     wait_cycles(2000);
     if (u_out_sink.remaining() != 3 * frame_beats) begin
@@ -1254,8 +1250,7 @@ module topi_ovl_tb;
     ring_write(REG_HEIGHT, 16'd64);
     apply_registers();
     enlarged = news_scene(256, 64, 33);
-    queue_frame(enlarged, 0);
-    queue_frames(enlarged, 1, 2);
+    queue_frames(enlarged, 0, 3);
     wait_frame_started(9);
 
     // Size decrease, with a snapshot held off by one pending
@@ -1296,8 +1291,7 @@ module topi_ovl_tb;
         picture.add_ticker(0, y + 64, width, y + 88, (y / 160) % 2 == 0 ? -3 : 5);
       end
     end
-    queue_frame(picture, 0);
-    queue_frames(picture, 1, count - 1);
+    queue_frames(picture, 0, count);
   endtask
 
   task automatic run_frame_sizes();
@@ -1358,8 +1352,7 @@ module topi_ovl_tb;
       bench_fail("bench: BIST start came too late in the frame");
     end
     invalidate_state();
-    queue_frame(picture, 3);
-    queue_frames(picture, 4, 2);
+    queue_frames(picture, 3, 3);
     tap_bist_status(bist);
     if (bist[0] !== 1'b1 || bist[1] !== 1'b0) begin
       bench_fail($sformatf("BIST status while running %b, expected busy", bist));
@@ -1450,8 +1443,9 @@ module topi_ovl_tb;
   endtask
 
   task automatic run_review_cases();
-    scene   picture;
-    int     opaque;
+    scene       picture;
+    config_t    set;
+    int         opaque;
     logic [5:0] block;
 
     // Static label ending inside a ticker tile. Both fill the tile row and
@@ -1461,8 +1455,7 @@ module topi_ovl_tb;
     picture = new(320, 16, 75, 0);
     picture.add_label(0, 0, 200, 16, 1);
     picture.add_ticker(200, 0, 320, 16, -6, 1);
-    queue_frame(picture, 0);
-    queue_frames(picture, 1, 3);
+    queue_frames(picture, 0, 4);
     expect_tile(0, 6, -6, LAYER_SCROLL, "static label beside a ticker");
     for (int row = 0; row < 2; row++) begin
       block = model.block_entry(row, 24);
@@ -1482,8 +1475,7 @@ module topi_ovl_tb;
     configure(frame_config(256, 32));
     picture = new(256, 32, 97, 3);
     picture.add_logo(128, 0, 224, 32);
-    queue_frame(picture, 0);
-    queue_frames(picture, 1, 3);
+    queue_frames(picture, 0, 4);
     expect_votes(0, 31, 5, 0, "static logo");
     expect_tile(0, 5, 0, LAYER_STATIC, "static logo");
     opaque = 0;
@@ -1498,12 +1490,30 @@ module topi_ovl_tb;
       bench_fail($sformatf("static logo: only %0d pixels reached full scale in the model", opaque));
     end
 
+    // Every vote of a nearly flat area is needed to reach VOTE_MIN, so a
+    // score that is off by a little for one shift leaves the ticker above it
+    // without compositing
+    wait_frames_complete();
+    set          = frame_config(288, 32);
+    set.vote_min = 6'd20;
+    configure(set);
+    picture = new(288, 32, 103, 0);
+    picture.add_ticker(0, 0, 128, 16, 6, 1);
+    picture.add_dots(0, 16, 128, 32, 6);
+    picture.add_ticker(128, 0, 288, 16, 12, 1);
+    picture.add_dots(128, 16, 288, 32, 12);
+    queue_frames(picture, 0, 4);
+    for (int column = 0; column < 9; column++) begin
+      if (column != 4) begin
+        expect_tile(0, column, (column < 4) ? 6 : 12, LAYER_SCROLL, "faint detail");
+      end
+    end
+
     // Frames of one tile row back to back
     wait_frames_complete();
     configure(frame_config(64, 16));
     picture = news_scene(64, 16, 101);
-    queue_frame(picture, 0);
-    queue_frames(picture, 1, 5);
+    queue_frames(picture, 0, 6);
     wait_frames_complete();
   endtask
 

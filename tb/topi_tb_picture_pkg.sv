@@ -13,7 +13,8 @@ package topi_tb_picture_pkg;
     OVERLAY_LOGO,
     OVERLAY_LABEL,
     OVERLAY_TICKER,
-    OVERLAY_CAPTION
+    OVERLAY_CAPTION,
+    OVERLAY_DOTS
   } overlay_kind_t;
 
   // Rectangle from (x0, y0) up to but not including (x1, y1)
@@ -40,6 +41,9 @@ package topi_tb_picture_pkg;
   localparam int TICKER_LUMA  = 150;
   localparam int TICKER_BLUE  = 660;
   localparam int TICKER_RED   = 420;
+  localparam int FLAT_LUMA    = 500;
+  localparam int DOT_LUMA     = 510;
+  localparam int DOT_PITCH    = 32;
 
   function automatic int clip10(int value);
     return (value < 0) ? 0 : (value > 1023) ? 1023 : value;
@@ -89,7 +93,6 @@ package topi_tb_picture_pkg;
     int       seed;
     int       pan;
     bit       noise;
-    bit       flat;
     overlay_t overlays[$];
 
     // Source frames already drawn, kept because the next frame of one
@@ -103,7 +106,6 @@ package topi_tb_picture_pkg;
       this.seed        = seed;
       this.pan         = pan;
       this.noise       = noise;
-      this.flat        = 1'b0;
       this.drawn_index = '{-1000, -1000};
     endfunction
 
@@ -138,6 +140,12 @@ package topi_tb_picture_pkg;
       add(OVERLAY_CAPTION, x0, y0, x1, y1, vector);
     endfunction
 
+    // Flat area with one faint dot every 32 pixels, moving by vector. Its
+    // best score is exactly 0 and its second best only one or two dots.
+    function void add_dots(int x0, int y0, int x1, int y1, int vector);
+      add(OVERLAY_DOTS, x0, y0, x1, y1, vector);
+    endfunction
+
     // Smooth shading with a finer texture and a little grain
     function pixel_t texture(real x, int y);
       real u;
@@ -146,9 +154,6 @@ package topi_tb_picture_pkg;
       real blue;
       real red;
       int  grain;
-      if (flat) begin
-        return make_pixel(430, 512, 512);
-      end
       u     = x;
       v     = real'(y);
       luma  = 430.0 + 150.0 * $sin(0.0093 * u + 0.0041 * v);
@@ -196,6 +201,9 @@ package topi_tb_picture_pkg;
         end
         OVERLAY_TICKER: begin
           return text_bit(item, x - item.x0 - item.vector * n, y) ? text : make_pixel(TICKER_LUMA, TICKER_BLUE, TICKER_RED);
+        end
+        OVERLAY_DOTS: begin
+          return make_pixel(((x - item.x0 - item.vector * n) % DOT_PITCH == 0) ? DOT_LUMA : FLAT_LUMA, 512, 512);
         end
         default: begin
           return pixel_t'(hash(item.seed, x - item.vector * n + 8192, y, 11));

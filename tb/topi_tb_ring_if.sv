@@ -23,12 +23,16 @@ interface topi_tb_ring_if (
   int          sampled_kind   = WORD_PASS;
   logic [15:0] returned       = '0;
   longint      returns        = 0;
+  int          reset_edges    = 0;
 
   // The node registers each word once, so ring_out at an edge carries the
-  // word that the node sampled at the edge before
+  // word that the node sampled at the edge before. From a random start the
+  // reset synchronizer may already be low, so the node only resets at the
+  // first edge of the reset and is judged from the second.
   always @(posedge clk_ring) begin
+    reset_edges = rst_ring_n ? 0 : reset_edges + 1;
     if (!rst_ring_n) begin
-      if (ring_out_valid !== 1'b0) begin
+      if (reset_edges > 1 && ring_out_valid !== 1'b0) begin
         bench_fail("ring_out_valid high during ring reset");
       end
       mode = RING_SILENT;
