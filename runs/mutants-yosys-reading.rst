@@ -43,9 +43,20 @@ The following table gives the mutant check before and after.
    3feffa5         11 of 11 runs fail            none drawn
    022752f         11 of 11 runs pass            25 of 30 (85% needed),
                                                  control 17 of 20 (70%)
+   7502586         11 of 11 runs pass            27 of 30, control 17 of 20
    ==============  ============================  ======================
 
-The control draw passes. Its survivors include the guard of the tile word
-register (``phase == VOTE_JUDGE`` stuck at 1). The five survivors of the draw over all
-modules are listed in ``signoff/pending``. Each needs a better test: none has
-been written yet.
+At 022752f two survivors were in SAD units (a next-frame luma bit of the +6
+unit and a carry of the +12 unit). The review_cases run gained tickers at +6
+and +12 over flat areas with faint dots, with VOTE_MIN at 20 so that every
+dot line's vote is needed, and both are caught at 7502586.
+
+Three survivors of the draw over all modules remain, and no test at the ports
+reaches them: bit 40 of the BIST compare of the block memories (it shows only
+with a faulty memory, which the netlist BIST script is to cover), bit 13 of
+the accumulator read capture in its hold state (the word is consumed in the
+cycle after the capture, so the held value is never read), and the output
+stage of the apply request synchronizer without its reset (the clock clears it
+while any reset is held). The control draw's survivors are the guard of the
+tile word register (``phase == VOTE_JUDGE`` stuck at 1), one group-mask bit of
+the BIST enables and the BIST request synchronizer's polarity.
