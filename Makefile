@@ -49,3 +49,15 @@ signoff:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# ----------------------------------------------------------------------------
+# Project checks the sign-off tool does not make
+# ----------------------------------------------------------------------------
+
+.PHONY: power-ratio power-ratio-final
+
+power-ratio: synth
+	scripts/power_ratio.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+power-ratio-final:
+	scripts/power_ratio.sh $(FLOW_RESULTS)/6_final.v

@@ -40,7 +40,7 @@ figures come from run 3 (commit feee463), bench figures from commit 3feffa5.
 | Clock insertion / skew | 3.0 / 0.6 ns | not run | |
 | Hold, fast corner | 0 | not run | |
 | Static IR drop at virus power | 1.6% | not run | |
-| Virus / workload standard-cell power | at least 1.3 | not measured on the current netlist | |
+| Virus / workload standard-cell power | at least 1.3 | 1.572 (28.03 / 17.83 mW), 46,660 virus cycles; open, see below | `make power-ratio` on run 3's synthesized netlist, synthesis estimate |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | run 4, commit 7502586 |
 | DRC, LVS, antenna | clean | not run | |
 
@@ -52,8 +52,12 @@ Open items:
   draw over all modules show only with a faulty memory, on a capture register
   bit that is never read in its hold state, and on a synchronizer output that
   the clock clears during any reset, so no test at the ports reaches them.
-- Coverage, gate-level simulation, and all layout, timing and deck checks have
-  not been run.
+- The power ratio passed once on run 3's synthesized netlist (no clock tree,
+  no parasitics), but the current bench fails on that netlist at its first
+  ring read (IDENTITY reads 0xdead), so `make power-ratio` fails now. The
+  gate-level cause is open; it is listed in `signoff/pending`.
+- Coverage, the sign-off tool's gate-level simulation, and all layout, timing
+  and deck checks have not been run.
 - The worst placed paths (run 3) are the compositing read's bank select across
   both strips, a pixel-path register that synthesis merged into a search
   register, and the SAD restart fan-out.
