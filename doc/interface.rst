@@ -137,7 +137,7 @@ have finished, tens of cycles after its last input beat.
 Within a frame the previous and next inputs are taken together, and the background follows them by L
 beats. Step k of the frame takes source beat k from ``s_prev`` and ``s_next`` if k < W/2 x H and
 background beat k - L from ``s_bg`` if 0 <= k - L < W/2 x H. A step takes place only in a cycle in
-which all beats it needs are valid and the output buffer is not full. The lead L is about 6 beats
+which all beats it needs are valid and the output buffer is not full. The source lead L is about 6 beats
 and is fixed in the RTL. A source stream that stalls therefore stalls the background, and the
 sources are not taken more than L beats ahead of the background.
 

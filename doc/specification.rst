@@ -434,7 +434,7 @@ the cycle in which the other conditions are met prevents the start, and the run 
 
 Inside a frame the inputs advance in lockstep. Step k of the frame takes source beat k from the
 previous and next inputs together if k < BPL x H, and background beat k - L if 0 <= k - L < BPL x H.
-The lead L is an RTL constant of about 6 beats, at least the distance that the farthest window tap
+The source lead L is an RTL constant of about 6 beats, at least the distance that the farthest window tap
 reaches ahead of a background beat at the largest vector. A step happens in a cycle in which all
 beats it takes are valid and the pipeline is not stalled. After the last source beat the steps go on
 without sources while the frame drains.
