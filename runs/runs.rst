@@ -17,6 +17,7 @@ uncertainty. Area is the standard-cell area, macros aside.
    2     73ee5b9, 33 shifts          placement      -0.001     -0.001     --      not run   --     749,418     placement-first.rst
    3     feee463, 27 shifts          placement      -0.315     -0.727     --      not run   --     703,922     placement-first.rst
    4     3feffa5 to 7502586          mutants        --         --         --      --        --     --          mutants-yosys-reading.rst
+   5     73ee5b9 and 3feffa5         bench          --         --         --      --        --     --          bench-first-integration.rst
    ====  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Hold, global-route overflow and DRC counts start with the first clock tree
