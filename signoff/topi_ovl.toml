@@ -1,159 +1,11 @@
 # ----------------------------------------------------------------------------
 # topi_ovl.toml
-# Sign-off configuration of the Topi-OVL block
+# Sign-off configuration of Topi-OVL release 1.0
 # ----------------------------------------------------------------------------
 
-include = "signoff/topi_ovl.limits.toml"
-design  = "design.json"
-patience = 4
+include = ["signoff/topi_ovl.limits.toml", "signoff/topi_ovl_block.toml"]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/topi_ovl/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/topi_ovl/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/topi_ovl/base/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets the specification leaves to the implementation
-# ----------------------------------------------------------------------------
-
-# Drivers and loads of every port
-[[timing.port]]
-name    = "*"
-driver  = "sg13g2_buf_4"
-load_ff = 20
-
-# Test access port, against tck
-[[timing.port]]
-name      = ["tms", "tdi", "tdo", "tdo_en"]
-input_ns  = [0.0, 40.0]
-output_ns = [0.0, 40.0]
-
-# Scan ports outside shift
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func", "bist"]
-input_ns  = [0.0, 4.7]
-output_ns = [0.0, 3.9]
-
-# Every data port in shift, 40% of the 40 ns period
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Clock domain crossings
-# ----------------------------------------------------------------------------
-
-# Four-phase handshakes between clk_ring, clk_video and tck
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_registers.apply_request", "u_registers.copy_acknowledge", "u_registers.snapshot_request",
-          "u_config_sync.apply_acknowledge", "u_config_sync.copy_request", "u_config_sync.snapshot_acknowledge",
-          "u_tap.bist_start_request", "u_mbist.start_acknowledge", "u_mbist.result_done"]
-reason = "each request and acknowledge is a level held until the far side answers, taken through two flip-flops"
-
-# Data that the handshakes hold still
-[[crossing]]
-scheme = "qualified"
-from   = ["u_registers.staging_config"]
-to     = ["u_config_sync.active_config"]
-reason = "the staging set is frozen from the apply until the video side acknowledges, and is copied only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config_sync.snapshot_frame_count", "u_config_sync.snapshot_errors"]
-to     = ["u_registers.frame_count", "u_registers.errors"]
-reason = "the snapshot is held from the acknowledge until the ring side has taken it on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_mbist.result_aborted", "u_mbist.result_fail"]
-to     = ["u_tap.data_shift"]
-reason = "the result bits stay still after done, and MBIST_STATUS reports them only once the synchronized done is set"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from   = ["rst_video_n"]
-to     = ["u_reset_sync_video.stage1", "u_reset_sync_video.stage2"]
-modes  = ["func", "bist"]
-reason = "asserted asynchronously, released through the video reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_ring_n"]
-to     = ["u_reset_sync_ring.stage1", "u_reset_sync_ring.stage2"]
-modes  = ["func", "bist"]
-reason = "asserted asynchronously, released through the ring reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["trst_n"]
-to     = ["u_reset_sync_tap.stage1", "u_reset_sync_tap.stage2"]
-modes  = ["func", "bist"]
-reason = "asserted asynchronously, released through the test reset synchronizer"
-
-# Shift
-[[crossing]]
-scheme = "other"
-from   = ["rst_ring_n", "rst_video_n", "trst_n"]
-modes  = ["shift"]
-reason = "in test mode each reset port drives its registers directly, so that scan controls every reset, and the tester holds the resets inactive while shifting"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_tap.bist_start_request", "u_mbist.start_acknowledge", "u_mbist.result_done"]
-modes  = ["shift"]
-reason = "the TAP stays on tck in test mode, and its BIST handshake still crosses through two flip-flops"
-
-# ----------------------------------------------------------------------------
-# Coverage exclusions
-# ----------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "topi_mbist"
-text   = ["default: begin"]
-reason = "the sequencer state takes only the sixteen codes that its arms assign, so codes 16 to 31 and the default arm are never reached"
-
-[[coverage.exclude]]
-module = "topi_tile_state"
-text   = ["default: begin"]
-reason = "the vote phase takes only the five codes of its enumeration, so the default arm is never reached"
