@@ -17,7 +17,7 @@ export ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Make
 OPENROAD_SCRIPT = RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
                   openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco finish
+.PHONY: synth floorplan place cts grt route eco finish metal-eco metal-finish
 .PHONY: place-timing check-floorplan check-floorplan-fault layout-image clean-flow
 
 # ----------------------------------------------------------------------------
@@ -69,6 +69,30 @@ finish: eco
 	$(STAGE) finish eco "do-finish do-gds" $(FINISH_INPUTS)
 
 # ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.0's final database rewired in metal, in the flow variant
+# release_1_1. The ECO writes the variant's 5_route.odb, and the flow's own
+# finishing steps then write its final database, netlist and GDS.
+include flow/stages/metal_eco.mk
+
+METAL_ECO_VARIANT = release_1_1
+METAL_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(METAL_ECO_VARIANT)
+METAL_ECO_INPUTS  = flow/stages/metal_eco.mk flow/metal_eco.tcl flow/metal_eco_timing.tcl \
+                    flow/metal_eco_opens.tcl flow/eco_extract.tcl flow/stages/eco.mk constraints/shift.sdc
+METAL_FINISH_INPUTS = $(FINISH_INPUTS)
+
+metal-eco: finish
+	STAGE_OUTPUT=$(METAL_ECO_RESULTS)/5_route.odb $(STAGE) metal_eco finish \
+	  "FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=5_5_metal_eco" \
+	  $(METAL_ECO_INPUTS)
+
+metal-finish: metal-eco
+	STAGE_OUTPUT=$(METAL_ECO_RESULTS)/6_final.gds $(STAGE) metal_finish metal_eco \
+	  "FLOW_VARIANT=$(METAL_ECO_VARIANT) do-finish do-gds" $(METAL_FINISH_INPUTS)
+
+# ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 
@@ -90,10 +114,13 @@ check-floorplan-fault: place
 	grep -h "^FAIL" $(FLOW_BUILD)/check_floorplan_flipped.log $(FLOW_BUILD)/check_floorplan_layer.log \
 	  $(FLOW_BUILD)/check_floorplan_scan.log
 
-layout-image: finish
-	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_FILE=$(FLOW_BUILD)/topi_ovl_routed.png \
-	  $(OPENROAD_SCRIPT) flow/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
-	convert $(FLOW_BUILD)/topi_ovl_routed.png -resize 800x -colors 64 runs/topi_ovl_routed.png
+# The picture of the release's final layout, for the README and the run
+# records, which take a copy of it
+layout-image: $(RELEASE_STAGE)
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_FILE=$(FLOW_BUILD)/topi_ovl_routed_full.png \
+	  RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
+	convert $(FLOW_BUILD)/topi_ovl_routed_full.png -resize 800x -colors 64 build/topi_ovl_routed.png
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -14,7 +14,7 @@ shift 3
 
 build=${FLOW_BUILD:?is not set}
 stamps=$build/stamps
-order=(synth floorplan place cts grt route eco finish)
+order=(synth floorplan place cts grt route eco finish metal_eco metal_finish)
 mkdir -p "$stamps"
 
 # A stage's stamp is a hash of its own inputs' names and content and of the
