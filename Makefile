@@ -6,7 +6,23 @@
 SIGNOFF_CONFIG := signoff/topi_ovl.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all bench function ci-function early ci signoff clean
+# Release that sign-off, the checks and the hand-off views take. Release 1.0
+# is the flow's own final database, release 1.1 that database after the
+# metal-only ECO.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+  RELEASE_CONFIG  = signoff/topi_ovl.toml
+  RELEASE_VARIANT = base
+  RELEASE_STAGE   = finish
+else ifeq ($(RELEASE),1.1)
+  RELEASE_CONFIG  = signoff/topi_ovl_1_1.toml
+  RELEASE_VARIANT = release_1_1
+  RELEASE_STAGE   = metal-finish
+else
+  $(error RELEASE must be 1.0 or 1.1)
+endif
+
+.PHONY: all bench function ci-function early ci signoff release clean
 
 all: place
 
@@ -29,7 +45,8 @@ ci-function:
 
 include flow/flow.mk
 
-PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
+FINAL_RESULTS  = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(RELEASE_VARIANT)
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
@@ -45,18 +62,19 @@ ci: ci-function
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole level from RTL to GDS, the sign-off command, the project's own
-# checks and the hand-off views. The checks run beside the sign-off command,
-# since both only read the final database. Every step runs even when an
-# earlier one fails, and the target fails at the end if any did. After a
-# change that moves the main figures, SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# The whole level from RTL to GDS of the release, ECOs included, the sign-off
+# command, the project's own checks and the hand-off views. The checks run
+# beside the sign-off command, since both only read the final database.
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did. After a change that moves the main figures,
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which then has to be
+# committed.
 SIGNOFF_FLAGS ?=
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) finish || status=1; \
+	$(MAKE) $(RELEASE_STAGE) || status=1; \
 	mkdir -p build; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/topi_ovl -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	signoff run $(RELEASE_CONFIG) --out build/signoff/topi_ovl -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  > build/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) checks || status=1; \
 	wait $$signoff_pid || status=1; \
@@ -66,18 +84,29 @@ signoff:
 	echo "make signoff: $$minutes minutes, status $$status" | tee build/signoff_time.txt; \
 	exit $$status
 
+# The release bars on the release's database, which make signoff has built
+# and passed, and then its hand-off views
+release:
+	signoff run $(RELEASE_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_CORES)
+	$(MAKE) handoff
+
 clean:
 	rm -rf build/flow build/signoff build/checks build/handoff build/power build/ir \
-	  build/clock_tree build/scan_shift build/reset_x build/bist_netlist
+	  build/clock_tree build/clock_tree_shift build/clock_tree_shift_start build/gds_compare \
+	  build/scan_shift build/reset_x build/bist_netlist
 
 # ----------------------------------------------------------------------------
 # Project checks the sign-off tool does not make
 # ----------------------------------------------------------------------------
 
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-CHECKS = state-fill check-floorplan clock-tree power-ratio-final ir-maps scan-shift reset-x bist-netlist
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+CHECKS = state-fill check-floorplan clock-tree clock-tree-shift power-ratio-final ir-maps scan-shift reset-x \
+         bist-netlist
+ifeq ($(RELEASE),1.1)
+  CHECKS += clock-tree-shift-start gds-compare gds-compare-fault
+endif
 
-.PHONY: checks $(CHECKS) power-ratio handoff handoff-views
+.PHONY: checks $(CHECKS) clock-tree-shift-start gds-compare gds-compare-fault power-ratio handoff handoff-views
 
 # Runs every check and lists each result in build/checks/summary.txt
 checks:
@@ -97,23 +126,48 @@ state-fill:
 power-ratio: synth
 	scripts/power_ratio.sh $(FLOW_RESULTS)/1_2_yosys.v
 
-power-ratio-final: finish
-	SPEF=$(FLOW_RESULTS)/6_final.spef scripts/power_ratio.sh $(FINAL_NETLIST)
+power-ratio-final: $(RELEASE_STAGE)
+	SPEF=$(FINAL_RESULTS)/6_final.spef scripts/power_ratio.sh $(FINAL_NETLIST)
 
-clock-tree: finish
-	scripts/clock_tree.sh $(FLOW_RESULTS)/6_final.odb
+clock-tree: $(RELEASE_STAGE)
+	scripts/clock_tree.sh $(FINAL_RESULTS)/6_final.odb
+
+# The same limits in shift, where the ring registers take clk_video
+clock-tree-shift: $(RELEASE_STAGE)
+	SDC=constraints/shift.sdc OUT=build/clock_tree_shift scripts/clock_tree.sh $(FINAL_RESULTS)/6_final.odb
+
+# The shift check must refuse the ECO's start, release 1.0, whose ring
+# registers arrive too late
+clock-tree-shift-start: metal-eco
+	! SDC=constraints/shift.sdc OUT=build/clock_tree_shift_start scripts/clock_tree.sh $(FLOW_RESULTS)/6_final.odb
+
+# Release 1.1 against release 1.0, layer by layer: no base layer may differ,
+# and only the ECO's layers may
+PYTHON_EXE ?= python3
+GDS_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+gds-compare: metal-finish
+	$(PYTHON_EXE) scripts/gds_compare.py --may-change $(METAL_ECO_LAYERS) $(GDS_LAYER_MAP) \
+	  $(FLOW_RESULTS)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
+
+# The comparison must refuse release 1.0 with one flip-flop moved
+gds-compare-fault: finish
+	mkdir -p build/gds_compare
+	$(PYTHON_EXE) tests/cases/gds_moved_cell.py $(FLOW_RESULTS)/6_final.gds build/gds_compare/moved_cell.gds
+	! $(PYTHON_EXE) scripts/gds_compare.py --may-change $(METAL_ECO_LAYERS) $(GDS_LAYER_MAP) \
+	  $(FLOW_RESULTS)/6_final.gds build/gds_compare/moved_cell.gds > build/gds_compare/moved_cell.log
+	grep -h "^GDS COMPARE FAIL" build/gds_compare/moved_cell.log
 
 # Reads the activity that power-ratio-final leaves in build/power
-ir-maps: finish
-	scripts/ir_maps.sh $(FLOW_RESULTS)/6_final.odb
+ir-maps: $(RELEASE_STAGE)
+	scripts/ir_maps.sh $(FINAL_RESULTS)/6_final.odb
 
-scan-shift: finish
+scan-shift: $(RELEASE_STAGE)
 	scripts/scan_shift.sh $(FINAL_NETLIST)
 
-reset-x: finish
+reset-x: $(RELEASE_STAGE)
 	scripts/reset_x.sh $(FINAL_NETLIST)
 
-bist-netlist: finish
+bist-netlist: $(RELEASE_STAGE)
 	scripts/bist_netlist.sh $(FINAL_NETLIST)
 
 # ----------------------------------------------------------------------------
@@ -121,26 +175,27 @@ bist-netlist: finish
 # ----------------------------------------------------------------------------
 
 # GDS, LEF, Liberty and SPEF at each corner, netlist and the constraints of
-# every mode, in build/handoff. handoff-views writes them from the final
-# database as it stands, without running the flow.
+# every mode of the release, in build/handoff. handoff-views writes them
+# from its final database as it stands, without running the flow.
 HANDOFF_DIR     = $(abspath build/handoff)
 HANDOFF_CORNERS = typ slow fast
 HANDOFF_VIEWS   = topi_ovl.gds topi_ovl.lef topi_ovl.v \
                   $(foreach corner,$(HANDOFF_CORNERS),topi_ovl_$(corner).lib topi_ovl_$(corner).spef) \
                   func.sdc shift.sdc bist.sdc
 
-handoff: finish
+handoff: $(RELEASE_STAGE)
 	$(MAKE) handoff-views
 
 handoff-views:
 	mkdir -p $(HANDOFF_DIR)/logs
 	cd $(HANDOFF_DIR) && rm -f $(HANDOFF_VIEWS) MANIFEST.txt
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD_SCRIPT) flow/handoff.tcl \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) RESULTS_DIR=$(FINAL_RESULTS) \
+	    openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/logs/handoff_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	done
 	grep -h "^PASS" $(HANDOFF_DIR)/logs/handoff_typ.log
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/topi_ovl.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/topi_ovl.gds
 	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(HANDOFF_DIR)/
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
@@ -149,7 +204,7 @@ handoff-views:
 	  sed -n '/^Liberty against/,$$p' $(HANDOFF_DIR)/logs/compare_$$corner.log; \
 	done; exit $$status
 	$(MAKE) --no-print-directory handoff-views-fault
-	scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_VIEWS)
+	RELEASE=$(RELEASE) scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 # The comparison must refuse the fast corner's model read as the typical one
 HANDOFF_FAULT_DIR = $(HANDOFF_DIR)/fault

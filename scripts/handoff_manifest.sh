@@ -22,7 +22,7 @@ manifest=$folder/MANIFEST.txt
 rm -f "$manifest"
 trap 'rm -f "$manifest.partial"' EXIT
 {
-  echo "Topi-OVL hand-off views"
+  echo "Topi-OVL hand-off views, release ${RELEASE:?is not set}"
   echo "Built from commit $commit, tree $tree"
   echo "Written $(date -u '+%Y-%m-%d %H:%M UTC')"
   echo
