@@ -138,7 +138,7 @@ clock-tree-shift: $(RELEASE_STAGE)
 
 # The shift check must refuse the ECO's start, release 1.0, whose ring
 # registers arrive too late
-clock-tree-shift-start: metal-eco
+clock-tree-shift-start: finish
 	! SDC=constraints/shift.sdc OUT=build/clock_tree_shift_start scripts/clock_tree.sh $(FLOW_RESULTS)/6_final.odb
 
 # Release 1.1 against release 1.0, layer by layer: no base layer may differ,
