@@ -171,8 +171,8 @@ foreach buffer $left_out {
 # The ring registers now arrive earlier, and their paths into video
 # registers, scan paths among them, lose the lateness that covered their
 # hold in shift. They are timed at the fast corner on release 1.0's
-# extraction, with placement estimates for the new nets, and the stage stops
-# on a miss, because no cell may be added to repair one.
+# extraction, and the stage stops on a miss, because no cell may be added to
+# repair one.
 write_db $::env(RESULTS_DIR)/5_5_metal_eco_rewired.odb
 set start_spef $::env(RESULTS_DIR)/5_5_metal_eco_start_fast.spef
 run_session eco_extract.tcl ECO_CORNER=fast ECO_DATABASE=$::env(RESULTS_DIR)/$::env(METAL_ECO_START) \

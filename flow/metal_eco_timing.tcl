@@ -15,8 +15,10 @@ set_propagated_clock [all_clocks]
 
 # Every net but the bypass keeps release 1.0's extraction. The bypass has
 # none and is timed as an ideal wire, which makes the ring registers as early
-# as the change can make them. That bounds the hold of their paths into
-# video registers, while paths into ring registers only gain hold.
+# as the change can make them, and so bounds the hold of their paths into
+# video registers. Paths into ring registers only gain hold. The reroute of
+# the wide-rule nets is not seen here, and in the trial on run 18 it made
+# video sinks up to 0.02 ns later, so the stage keeps the ECO's hold margin.
 read_spef $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
@@ -105,8 +107,9 @@ puts [format "Metal ECO timing: fast corner, ideal bypass, ring registers %.3f t
   [tcl::mathfunc::min {*}$video] [tcl::mathfunc::max {*}$video] \
   [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 
-if {$worst < 0} {
-  puts [format "Metal ECO timing: FAIL, hold %.3f ns from a ring register into a video register" $worst]
+if {$worst < $::env(ECO_HOLD_MARGIN)} {
+  puts [format "Metal ECO timing: FAIL, hold %.3f ns from a ring register into a video register, under the %.2f ns margin" \
+    $worst $::env(ECO_HOLD_MARGIN)]
   exit 1
 }
 puts [format "Metal ECO timing: PASS, worst hold %.3f ns from a ring register into a video register" $worst]
