@@ -175,6 +175,10 @@ proc sink_latency {pin} {
 # all_registers ignores case analysis, so registers behind the ring clock mux
 # are listed although this mode gives them clk_ring. Only the pins that
 # clk_video reaches count, and every SRAM clock pin must be one of them.
+# In shift the ring registers take clk_video through the ring clock mux
+set ring_mux_output u_clock_mux_ring.u_cell/X
+set ring_times {}
+
 set latencies {}
 set drivers   {}
 set levels    {}
@@ -202,6 +206,9 @@ foreach pin [concat $registers $sram_pins] {
       if {![$path_pin is_top_level_port]} {
         incr cells
       }
+    }
+    if {[get_full_name $path_pin] eq $ring_mux_output} {
+      lappend ring_times $latency
     }
   }
   lappend levels $cells
@@ -285,6 +292,10 @@ puts [format "%-22s %8.3f ns" "latency mean" [mean $all_times]]
 puts [format "%-22s %8.3f ns" "latency max" $latest]
 puts [format "%-22s %8.3f ns" "register mean" $register_mean]
 puts [format "%-22s %8.3f ns" "skew" $skew]
+if {[llength $ring_times]} {
+  puts [format "%-22s %8.3f to %.3f ns, %d registers behind %s" "ring registers" \
+    [tcl::mathfunc::min {*}$ring_times] [tcl::mathfunc::max {*}$ring_times] [llength $ring_times] $ring_mux_output]
+}
 puts [format "%-22s %8.3f to %.3f ns, mean %.3f (planned -%.1f to -%.1f)" "SRAM minus registers" \
   [tcl::mathfunc::min {*}$sram_offsets] [tcl::mathfunc::max {*}$sram_offsets] [mean $sram_offsets] \
   [lindex $sram_early_window 1] [lindex $sram_early_window 0]]
