@@ -161,8 +161,10 @@ gds-compare-fault: finish
 ir-maps: $(RELEASE_STAGE)
 	scripts/ir_maps.sh $(FINAL_RESULTS)/6_final.odb
 
+# The chain order is written by scan stitching, and release 1.1's ECO
+# changes no scan connection
 scan-shift: $(RELEASE_STAGE)
-	scripts/scan_shift.sh $(FINAL_NETLIST)
+	SCAN_CHAIN_FILE=$(FLOW_RESULTS)/scan_chains.txt scripts/scan_shift.sh $(FINAL_NETLIST)
 
 reset-x: $(RELEASE_STAGE)
 	scripts/reset_x.sh $(FINAL_NETLIST)
