@@ -126,7 +126,11 @@ changes alone. The review's findings are in Table 4. The sign-off timing of runs
 the sixth change (C6), the power ratio of run 12 to the seventh (C7), the sign-off rtl check to
 the eighth (C8), and a bench run with random memories after BIST to the ninth (C9). These four
 were then reviewed in the same way, with the findings F4 to F7 of Table 4. The routed clock trees
-of run 15 led to the tenth change (C10), whose review gave the findings G1 to G3 of Table 5.
+of run 15 led to the tenth change (C10), whose review gave the findings G1 to G3 of Table 5. The
+shift-mode skew of release 1.0 (G3) led to the eleventh change (C11), release 1.1, a metal-only
+ECO on release 1.0's database. Its review covered ordinary operation, shift and capture, and hold at
+the fast corner, on the change's trial on run 18's database, and gave the findings H1 to H5 of
+Table 6.
 
 .. table:: Table 3. Changes to the plan
 
@@ -207,6 +211,14 @@ of run 15 led to the tenth change (C10), whose review gave the findings G1 to G3
          of clock-pin slew, and in shift the ring      built the same way, and the ring clock    G3). Reviewed, findings G1 to G3.
          registers arrived 1.84 ns after the video     mux takes clk_video for shift through a
          mean.                                         chain of its own from the port.
+
+   C11   In shift the ring registers arrived up to     Release 1.1, a metal-only ECO on release  Run 19: own shift clock-tree check
+         2.636 ns at the slow corner against a video   1.0: chain buffers 3 to 6 leave the feed  0.396 ns at the slow corner, 0.241
+         mean of 2.082 ns, and the clk_video skew      through one bypass net, their inputs are  typical, 0.189 fast (pass), sign-off
+         over every scanned register was 0.784 ns      tied to the nearest tie cells, and the    frozen (no cell added, removed, moved
+         (G3), because their feed chain of 15          117 wide-rule clock nets, which release   or resized), GDS comparison (base
+         sg13g2_buf_16 was set on run 15's tree.       1.0's ECO left at the default width, are  layers equal). Reviewed, findings H1
+                                                       routed on the rule again.                 to H5.
    ====  ============================================  ========================================  ==================================
 
 .. table:: Table 4. Findings of the change review
@@ -270,9 +282,45 @@ of run 15 led to the tenth change (C10), whose review gave the findings G1 to G3
          the east ones fail it.                                  Every sink crosses the same levels and
                                                                  cells.
 
-   G3    The ring registers were held only within 0.6  Serious   In shift the clk_video insertion and      Own clock-tree script with the shift
-         ns of the video mean in shift, which allows             skew limits must hold over the ring       constraints on run 18: skew 0.784 ns
-         3.05 ns of insertion and 0.95 ns of skew on             registers too, at every corner. Open:     at the slow corner (fail), 0.480
-         clk_video.                                              the chain was set on run 15's slower      typical and 0.328 fast
-                                                                 tree and must lose about three buffers.
+   G3    The ring registers were held only within 0.6  Serious   In shift the clk_video insertion and      Own clock-tree check with the shift
+         ns of the video mean in shift, which allows             skew limits must hold over the ring       constraints in make checks: run 19,
+         3.05 ns of insertion and 0.95 ns of skew on             registers too, at every corner. Release   release 1.1 0.396 ns at the slow corner
+         clk_video.                                              1.0 missed them, because the chain was    (pass), release 1.0 0.784 ns (fail),
+                                                                 set on run 15's slower tree. Release 1.1  0.480 typical and 0.328 fast
+                                                                 (C11) leaves four of its buffers out.
+   ====  ============================================  ========  ========================================  ====================================
+
+.. table:: Table 6. Findings of the release 1.1 review
+
+   ====  ============================================  ========  ========================================  ====================================
+   ID    Failing case                                  Severity  Fix or reason for none                    Cover
+   ====  ============================================  ========  ========================================  ====================================
+   H1    The hold guard before routing timed the       Minor     The guard states the ideal wire, which    Guard: +0.173 ns on run 18's database,
+         bypass as an ideal wire, because reading                makes the ring registers as early as the  -0.264 ns and a stop with 13 buffers
+         release 1.0's SPEF drops the placement                  change can, and stops below the ECO's     left out. Routed, run 19: +0.179 ns on
+         estimate, and it cannot see the reroute of              0.08 ns hold margin, which covers the     those paths, +0.068 ns over the whole
+         the wide-rule nets, which made video sinks              reroute.                                  shift mode at the fast corner (sign-off)
+         up to 0.02 ns later in the trial (guard
+         +0.173 ns, routed +0.179 ns).
+
+   H2    The stage compared neither the skew nor the   Minor     The router's marker report stops the      Own shift clock-tree check at every
+         insertion delay with its limits, and it                 stage. The limits at every corner are     corner in make checks: release 1.1
+         passed whatever markers the router left.                held by the own shift clock-tree check,   passes, release 1.0 fails
+                                                                 which make checks runs on both releases.  (0.784 ns), run 19
+
+   H3    The guard counted the ring tree's own clock   Minor     The guard leaves out every cell behind    Guard on release 1.0: +0.362 ns at
+         gates as video endpoints, so release 1.0                the ring clock mux.                       u_config_sync.active_config[15]
+         read +0.28 ns, a path that the change does
+         not move. The true worst from a ring
+         register into a video register is +0.362
+         ns, of which the change takes about 0.19 ns.
+
+   H4    The trial database was made while the ECO's   Minor     Run 19 made release 1.1 from committed    Run 19 (commit edcf42d)
+         scripts were still changing, so its log                 files in one make signoff.
+         records no committed script.
+
+   H5    Two of the four tie cells drive the reset     Minor     The script's description is corrected.    Sign-off routing and LVS, and the
+         pins of two scan flops of block bank 7's                The nets are whole, and an open on them   own scan-shift simulation of the
+         wrapper, not SRAM pins. An open on their                would show in LVS and in scan shift.      final netlist, run 19
+         rerouted nets would float those resets.
    ====  ============================================  ========  ========================================  ====================================

@@ -13,10 +13,21 @@ own IEEE 1149.1 test access port, eight scan chains and a memory BIST engine. Th
 and registers are given in the Topi-OVL Specification and the Topi-OVL Interface.
 
 The block is one flat hard macro in IHP SG13G2 of 2,676.48 by 1,682.10 um. It uses Metal1 to
-Metal5 and TopMetal1, and the chip owns TopMetal2. The figures below come from run 18, built from a
-clean checkout of commit 85d94ab. Before its ECO stage the checkout was moved to commit bc76072,
-which changes only the ECO script and the pending list. The RTL is that of commit f3e4051. Tables
-that name another run keep that run's figures. Run 18 is the signed-off run (section 10).
+Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 1.1, signed off in run 19 from
+a clean checkout of commit edcf42d (section 10). The RTL is that of commit f3e4051, as in release
+1.0.
+
+Release 1.1 is the final database of release 1.0 changed in metal and vias only. In shift the ring
+registers take ``clk_video`` through a chain of ``sg13g2_buf_16`` (``clock_ring_chain0`` to
+``clock_ring_chain14``). Release 1.1 takes ``clock_ring_chain3`` to ``clock_ring_chain6`` out of
+that chain with the bypass net ``clock_ring_chain2_bypass`` and ties their inputs to existing tie
+cells. It also routes the 117 wide-rule clock nets, which the ECO of release 1.0 had left at the
+default width, on their rule again. No cell was added, removed, moved or resized. Release 1.0 and
+run 18, which signed it off, remain described in the record of release 1.0
+(``runs/release-1.0.rst``).
+
+Each table of measured figures names the release and the run that they come from. Figures that
+release 1.1 does not change are left with run 18 where the text says so.
 
 2 Ports and Timing Budgets
 ==========================
@@ -87,27 +98,54 @@ registers, SRAM clock pins included. ``clk_ring`` and ``tck`` are asynchronous t
 The motion interpolator is on the same tree and must match this block's insertion delay. The
 specification's limits are 3.0 ns of insertion delay and 0.6 ns of skew over all ``clk_video``
 sinks. The measured values in Table 3 are from the routed and extracted database. Runs 11 to 15
-missed the limits. Run 18 has the tree of the specification, section 12.5, built by region down to
-the gates, and meets both limits at every corner.
+missed the limits. From run 18 on, the tree is that of the specification, section 12.5, built by
+region down to the gates, and it meets both limits in func at every corner in both releases.
 
-.. table:: Table 3. clk_video insertion delay and skew
+In shift ``clk_video`` also clocks the 182 ring registers, through the block's clock mux and the
+chain of ``sg13g2_buf_16`` that feeds it. In release 1.0 they arrived late, and the skew over the
+scanned registers missed the limit at the slow corner. Release 1.1 leaves four buffers out of the
+chain and meets both limits in shift at every corner. The rows of runs 18 and 19 in Table 3 come
+from the project's clock-tree check, with the platform's extraction rules. The shift rows of
+release 1.0 were measured in run 19 on release 1.0's final database, the start of the ECO. That
+check must fail, and it did. For shift, Table 3 also gives the range of the ring registers' arrivals.
 
-   ======  ========  ===========  ===========  =========  ==================================
-   Run     Corner    Mean         Latest       Skew       Note
-   ======  ========  ===========  ===========  =========  ==================================
-   11      slow      --           2.921 ns     0.644 ns   tree from the port, before the ECO
-   12      slow      --           3.838 ns     1.493 ns   tree from the port, after the ECO
-   15      slow      2.440 ns     3.112 ns     0.912 ns   own trunk
-   18      slow      2.082 ns     2.189 ns     0.338 ns   tree by regions, after the ECO
-   18      typical   1.382 ns     1.466 ns     0.228 ns
-   18      fast      0.987 ns     1.066 ns     0.176 ns
-   ======  ========  ===========  ===========  =========  ==================================
+.. table:: Table 3. clk_video insertion delay and skew (ns)
 
-In run 18 the latest sinks at the slow corner are registers of ``u_vector_select`` and
-``u_window_prev`` (2.189 ns), and the SRAM clock pins arrive between 0.13 and 0.23 ns before the
-registers' mean of 2.082 ns, within the 0.1 to 0.3 ns lead that the specification plans. The port
-budgets count from the mean arrival at the block's registers. These are the values of the
-signed-off run.
+   ======  ========  ========  ========  ========  ===============  ======================================
+   Run     Corner    Mean      Latest    Skew      Ring registers   Note
+   ======  ========  ========  ========  ========  ===============  ======================================
+   11      slow      --        2.921     0.644     --               tree from the port, before the ECO
+   12      slow      --        3.838     1.493     --               tree from the port, after the ECO
+   15      slow      2.440     3.112     0.912     --               own trunk
+   18      slow      2.082     2.189     0.338     --               release 1.0, func, tree by regions,
+                                                                    after the ECO
+   18      typical   1.382     1.466     0.228     --
+   18      fast      0.987     1.066     0.176     --
+   19      slow      2.094     2.636     0.784     2.326 to 2.636   release 1.0, shift (start of the ECO)
+   19      typical   1.389     1.718     0.480     1.507 to 1.718
+   19      fast      0.992     1.218     0.328     1.067 to 1.218
+   19      slow      2.103     2.212     0.344     --               release 1.1, func
+   19      typical   1.400     1.491     0.241     --
+   19      fast      1.004     1.089     0.189     --
+   19      slow      2.105     2.264     0.396     1.954 to 2.264   release 1.1, shift
+   19      typical   1.400     1.491     0.241     1.270 to 1.482
+   19      fast      1.004     1.089     0.189     0.900 to 1.052
+   ======  ========  ========  ========  ========  ===============  ======================================
+
+In func the ring registers are clocked by ``clk_ring`` and are not sinks of the tree. Release 1.1
+changes the func tree only through the 117 wide-rule clock nets, and its latest arrival is 23 to
+25 ps later than that of release 1.0 at each corner. In run 19 the latest sinks in func at the slow
+corner are registers of ``u_vector_select`` and ``u_window_prev`` (2.211 to 2.212 ns), as in run
+18. The SRAM clock pins arrive between 0.14 and 0.24 ns before the registers' mean of 2.104 ns,
+within the 0.1 to 0.3 ns lead that the specification plans. In run 18 the lead was 0.13 to 0.23 ns
+before a mean of 2.082 ns.
+
+In shift at the slow corner the ring registers of release 1.1 arrive at 1.954 to 2.264 ns. The
+latest of them (``u_registers.staging_config[61]``, 2.264 ns) is still the latest sink of the
+mode, but the skew is 0.396 ns against 0.784 ns in release 1.0. At the typical and fast corners
+the ring registers arrive within the range of the other sinks, and the latest sinks are the
+read capture registers of block bank 7, as in func. The port budgets count from the mean arrival at
+the block's registers. The rows of release 1.1 are those of the signed-off run 19.
 
 4 Supplies
 ==========
@@ -116,55 +154,60 @@ The block has one supply (VDD, 1.2 V) and one ground (VSS). The SRAM array suppl
 inside the block. Each rail is fed only at five TopMetal1 pads of 10 by 10 um at the die edge,
 three on the north edge and two on the south edge, each on the end of one of the block's TopMetal1
 straps. The chip connects its TopMetal2 grid to these pads, and nothing of the block is on
-TopMetal2. The pads and their currents in the virus run of run 18 are given in Table 4.
+TopMetal2. The pads and their currents in the virus run of release 1.1 (run 19) are given in
+Table 4.
 
-.. table:: Table 4. Supply taps, run 18, virus run at the typical corner
+.. table:: Table 4. Supply taps, release 1.1 (run 19), virus run at the typical corner
 
    ====  ======  =========  =========  ==========  =====
    Rail  Edge    x (um)     y (um)     Current     Share
    ====  ======  =========  =========  ==========  =====
    VDD   north      480.08   1,677.10    17.21 mA  28.3%
    VDD   north    1,380.08   1,677.10    13.42 mA  22.1%
-   VDD   north    2,280.08   1,677.10     8.37 mA  13.8%
-   VDD   south      680.08       5.00     9.27 mA  15.2%
-   VDD   south    1,980.08       5.00    12.54 mA  20.6%
-   VSS   north      430.08   1,677.10    17.41 mA  28.6%
+   VDD   north    2,280.08   1,677.10     8.36 mA  13.8%
+   VDD   south      680.08       5.00     9.27 mA  15.3%
+   VDD   south    1,980.08       5.00    12.51 mA  20.6%
+   VSS   north      430.08   1,677.10    17.42 mA  28.7%
    VSS   north    1,330.08   1,677.10    14.05 mA  23.1%
-   VSS   north    2,230.08   1,677.10     7.52 mA  12.4%
+   VSS   north    2,230.08   1,677.10     7.50 mA  12.3%
    VSS   south      630.08       5.00    10.77 mA  17.7%
-   VSS   south    2,030.08       5.00    11.06 mA  18.2%
+   VSS   south    2,030.08       5.00    11.03 mA  18.2%
    ====  ======  =========  =========  ==========  =====
 
 The coordinates are the centres of the pads, with the origin at the lower-left corner of the die.
-The five currents of each rail add up to 60.8 mA, the run's 72.97 mW over 1.2 V. The north-west tap
-carries the most, as it is nearest to the search array. At 1.25 times the virus power the
-north-west taps carry 21.5 mA (VDD) and 21.8 mA (VSS), and the chip's grid and its TopMetal2 vias
-must be sized for that.
+The five currents of each rail add up to 60.8 mA, the run's 72.93 mW over 1.2 V. Every tap current
+is within 0.03 mA of run 18's. The north-west tap carries the most, as it is nearest to the search
+array. At 1.25 times the virus power the north-west taps carry 21.5 mA (VDD) and 21.8 mA (VSS),
+and the chip's grid and its TopMetal2 vias must be sized for that.
 
 The specification's limit for static IR drop is 24 mV on each rail at 1.25 times the virus power.
 It covers the block's grid from the TopMetal1 pads down, and the drop in the chip's grid adds to
-it. The drops of run 18 are given in Table 5. They are solved at each run's own power with the pads
-held at the supply, and scaled by 1.25. The IR-map script draws the maps into ``build/ir``, and
-those of run 18 are kept in the run records (``runs/ir``).
+it. The drops of release 1.1 (run 19) are given in Table 5. They are solved at each run's own
+power with the pads held at the supply, and scaled by 1.25. The worst points are those of run 18,
+and no drop differs from run 18's by more than 0.08 mV (0.11 mV at 1.25 times). The IR-map script
+draws the maps into ``build/ir``, and the run records keep those of run 19 (``runs/ir``).
 
-.. table:: Table 5. Static IR drop, run 18, typical corner
+.. table:: Table 5. Static IR drop, release 1.1 (run 19), typical corner
 
    ========  ====  =========  ========  ============  ===================
    Run       Rail  Power      Drop      Drop x1.25    Worst point (um)
    ========  ====  =========  ========  ============  ===================
-   virus     VDD   72.97 mW   10.85 mV  13.57 mV      (2,639.0, 15.1)
-   virus     VSS   72.97 mW   8.62 mV   10.78 mV      (310.6, 1,077.3)
-   workload  VDD   55.72 mW   10.29 mV  12.86 mV      (2,639.0, 15.1)
-   workload  VSS   55.72 mW   6.53 mV   8.16 mV       (310.6, 1,077.3)
-   BIST      VDD   55.54 mW   10.35 mV  12.94 mV      (2,639.0, 15.1)
-   BIST      VSS   55.54 mW   5.70 mV   7.12 mV       (697.9, 888.3)
+   virus     VDD   72.930 mW  10.93 mV  13.67 mV      (2,639.0, 15.1)
+   virus     VSS   72.930 mW  8.62 mV   10.78 mV      (310.6, 1,077.3)
+   workload  VDD   55.673 mW  10.37 mV  12.97 mV      (2,639.0, 15.1)
+   workload  VSS   55.673 mW  6.53 mV   8.16 mV       (310.6, 1,077.3)
+   BIST      VDD   55.495 mW  10.43 mV  13.04 mV      (2,639.0, 15.1)
+   BIST      VSS   55.495 mW  5.69 mV   7.11 mV       (697.9, 888.3)
    ========  ====  =========  ========  ============  ===================
 
 The worst VDD point is at the south-east corner, beside the first ``sg13g2_buf_16`` of the clock
-trunk and of the ring clock's chain, about 660 um from the nearest VDD tap. These buffers switch in
-every cycle of every run, which is why the VDD drop is almost the same in all three runs. The worst
-VSS point lies in the west of the band below the inner north row, among the search array's
-registers.
+trunk and of the ring clock's chain, about 660 um from the nearest VDD tap. The trunk and the
+chain switch in every cycle of every run, which is why the VDD drop is almost the same in all three
+runs. In release 1.1 four buffers of the chain (``clock_ring_chain3`` to ``clock_ring_chain6``) no
+longer switch, because their inputs are tied and their outputs are open. The first three buffers
+and the last eight still switch, and the drop at the corner is 10.93 mV in the virus run against
+10.85 mV in run 18. The worst VSS point lies in the west of the band below the inner north row,
+among the search array's registers.
 
 5 Resets
 ========
@@ -211,8 +254,8 @@ The sequence is:
 The run waits for the current frame to complete and holds off the next frame until it ends. It
 takes at least 40,960 ``clk_video`` cycles (356 us), since each memory group is tested with an
 alternating and then a solid data background. A host should allow for the current frame on top
-of that before it stops polling. In the simulation of run 18's final netlist, done was read 366.4
-us after the request, with the status polled every 20 us.
+of that before it stops polling. In the simulation of the final netlist of release 1.1 (run 19),
+done was read 366.4 us after the request, with the status polled every 20 us, as in run 18.
 
 7 Scan
 ======
@@ -222,10 +265,10 @@ registers are not. In
 shift mode ``test_mode`` is 1 and ``clk_video`` runs at 40 ns. It then clocks the ring registers
 too, through the block's clock mux, so ``clk_ring`` is not needed. ``scan_en`` selects the scan
 input of every flop and opens every clock gate. The reset ports drive the registers directly in
-test mode and must be held high during shift and capture. The chains of run 18 are given in
-Table 6.
+test mode and must be held high during shift and capture. The chains of release 1.1, as the scan
+shift check of run 19 found them, are given in Table 6.
 
-.. table:: Table 6. Scan chains, run 18
+.. table:: Table 6. Scan chains, release 1.1 (run 19)
 
    =======  ===============  ================  ===========
    Chain    Input            Output            Flops
@@ -243,6 +286,13 @@ Table 6.
 The chains are stitched by location after placement, so their order changes from run to run. The
 order of each run is written beside its final netlist, one flop a line with its chain number, from
 ``scan_in`` to ``scan_out``.
+
+Release 1.1 keeps the chain order of release 1.0, because its ECO changes no scan connection. Its
+final netlist differs from that of release 1.0 only in the nets of the ring clock's chain and in
+the four tie nets that now also hold the inputs of the buffers left out. Release 1.1 has no order
+file of its own, and the one written beside release 1.0's final netlist applies. Run 19 shifted
+through every chain of release 1.1's netlist with that order and found no wrong bit in 51,968
+order checks, in the capture of 6,496 flops or in the unload of 6,496 bits.
 
 In func and bist the chip must hold ``test_mode``, ``scan_en`` and ``scan_in`` low. With
 ``scan_en`` low the value of ``scan_in`` reaches no register, and the func and bist constraints
@@ -344,7 +394,8 @@ lie up to 50 um from that point. The pad centres are given in Table 10.
 The hand-off target reads the written LEF back and fails unless both rails have these five
 TopMetal1 pads, every obstruction listed above covers the block, no signal pin is on TopMetal1,
 and every signal pin is on its edge (192 on the west, 64 on the east and 62 on the south, with
-``clk_video`` in the east tenth of the south edge).
+``clk_video`` in the east tenth of the south edge). In run 19 it passed on the LEF of release 1.1,
+whose pins, ports and outline the frozen check found unchanged from release 1.0.
 
 9.3 Timing models
 -----------------
@@ -363,14 +414,14 @@ The integrator should note three limits of the models.
 
 #. They contain no on-chip variation. The 5% derates of the block's constraints are left out
    when the model is written, so the arcs read up to 0.19 ns more optimistic than the block's
-   own sign-off timing at the slow corner (Table 11, last column). The chip must apply its own
+   own sign-off timing at the slow corner (Table 11, column 5% OCV). The chip must apply its own
    margin to these arcs.
 #. Each output has one clock-to-output value, the latest. A hold check at the chip on a signal
    from the block is therefore optimistic by the spread between the earliest and the latest
    path, up to 0.09 ns at the slow corner on ``m_out_tdata[0]`` (Table 12).
 #. The clock must be propagated at the chip. With an ideal clock, OpenSTA takes the
-   ``max_clock_tree_path`` off every clock-to-output arc, and ``m_out_tdata[0]`` then reads
-   0.972 ns instead of 3.207 ns at the slow corner.
+   ``max_clock_tree_path`` off every clock-to-output arc. In run 18 ``m_out_tdata[0]`` then read
+   0.972 ns instead of 3.207 ns at the slow corner. This was not measured again on release 1.1.
 
 The clock-to-output tables run over the whole load on the output's port buffer. The block's own
 part of that load, the wire from the buffer to the pin and the pins on it, is given as the
@@ -383,8 +434,8 @@ All three SPEF files are extracted with the kit's OpenRCX rules, which are nomin
 and fast files scale every capacitance by 1.12 and 0.88, as the block's sign-off does, and keep
 the nominal resistance. Via resistance is the technology LEF's (20 ohm for Via1 to Via4, 4 ohm
 for TopVia1). The typical file is the same extraction that the flow writes as its final SPEF.
-The SPEF names the pins of the antenna diodes (271 in run 18's netlist), which is why the netlist
-keeps them.
+The SPEF names the pins of the antenna diodes (271 in run 18's netlist, and the same in release 1.1,
+which adds and removes no cell), which is why the netlist keeps them.
 
 9.5 Constraints
 ---------------
@@ -400,89 +451,95 @@ installed.
 The hand-off target compares each Liberty view with timing of the netlist, that corner's SPEF
 and the functional constraints in OpenSTA. Setup and hold are counted as the model counts them,
 from the clock edge at the clock port, and the target fails if any arc differs by more than
-20 ps. The figures in Table 11 come from the final database of run 18, where the views were written
-and compared. Its manifest names commit bc76072 with uncommitted changes in the tree, which are
-the run's own renewal of its sign-off record and layout picture. Every
-arc is within 20 ps at the three corners. The timer column is without derates, as the model is
-written, and the last column is with the 5% derates of the constraints. The model's clock-to-output
-rows are read at 20 fF, the load of the constraints, plus the output pin's capacitance.
+20 ps. The figures in Table 11 come from the final database of release 1.1 in run 19, where the
+views were written and compared. Its manifest names release 1.1 and commit edcf42d with a clean
+tree. Every arc is within 20 ps at the three corners. The timer column is without derates, as the
+model is written, and the column 5% OCV is with the 5% derates of the constraints. The model's
+clock-to-output rows are read at 20 fF, the load of the constraints, plus the output pin's
+capacitance.
 
-.. table:: Table 11. Liberty views against timing, run 18 (ns)
+.. table:: Table 11. Liberty views against timing, release 1.1 (run 19) (ns)
 
    ==================================  =======  ========  ========  ======  ========  ========
    Arc                                 Corner   Liberty   Timer     Diff.   5% OCV    Result
    ==================================  =======  ========  ========  ======  ========  ========
-   ``s_prev_tdata[0]`` setup           slow     -0.857    -0.857     0.000  -0.705    pass
-   ``s_prev_tdata[0]`` hold            slow      1.148     1.148     0.000   1.290    pass
-   ``s_bg_tdata[0]`` setup             slow     -0.856    -0.856     0.000  -0.703    pass
-   ``s_bg_tdata[0]`` hold              slow      1.183     1.183     0.000   1.326    pass
-   ``m_out_tready`` setup              slow      0.620     0.620     0.000   0.808    pass
-   ``m_out_tready`` hold               slow      0.919     0.919     0.000   1.068    pass
-   ``m_out_tdata[0]`` clock-to-output  slow      3.207     3.207     0.000   3.368    pass
-   ``s_bg_tready`` clock-to-output     slow      2.797     2.797     0.000   2.937    pass
-   ``clk_video`` insertion, earliest   slow      1.889     1.889     0.000   1.794    pass
-   ``clk_video`` insertion, latest     slow      2.235     2.235     0.000   2.347    pass
-   ``s_prev_tdata[0]`` setup           typ      -0.586    -0.586     0.000  -0.488    pass
-   ``s_prev_tdata[0]`` hold            typ       0.767     0.767     0.000   0.858    pass
-   ``s_bg_tdata[0]`` setup             typ      -0.586    -0.586     0.000  -0.488    pass
-   ``s_bg_tdata[0]`` hold              typ       0.788     0.788     0.000   0.880    pass
-   ``m_out_tready`` setup              typ       0.279     0.279     0.000   0.397    pass
-   ``m_out_tready`` hold               typ       0.629     0.629     0.000   0.723    pass
-   ``m_out_tdata[0]`` clock-to-output  typ       2.010     2.010     0.000   2.110    pass
-   ``s_bg_tready`` clock-to-output     typ       1.780     1.780     0.000   1.869    pass
-   ``clk_video`` insertion, earliest   typ       1.223     1.223     0.000   1.162    pass
-   ``clk_video`` insertion, latest     typ       1.447     1.447     0.000   1.519    pass
-   ``s_prev_tdata[0]`` setup           fast     -0.440    -0.440     0.000  -0.374    pass
-   ``s_prev_tdata[0]`` hold            fast      0.549     0.549     0.000   0.612    pass
-   ``s_bg_tdata[0]`` setup             fast     -0.443    -0.443     0.000  -0.376    pass
-   ``s_bg_tdata[0]`` hold              fast      0.564     0.564     0.000   0.627    pass
-   ``m_out_tready`` setup              fast      0.073     0.073     0.000   0.149    pass
-   ``m_out_tready`` hold               fast      0.479     0.479     0.000   0.543    pass
-   ``m_out_tdata[0]`` clock-to-output  fast      1.340     1.340     0.000   1.407    pass
-   ``s_bg_tready`` clock-to-output     fast      1.213     1.214     0.000   1.274    pass
-   ``clk_video`` insertion, earliest   fast      0.849     0.849     0.000   0.806    pass
-   ``clk_video`` insertion, latest     fast      1.012     1.012     0.000   1.062    pass
+   ``s_prev_tdata[0]`` setup           slow     -0.874    -0.874     0.000  -0.721    pass
+   ``s_prev_tdata[0]`` hold            slow      1.165     1.165     0.000   1.308    pass
+   ``s_bg_tdata[0]`` setup             slow     -0.878    -0.878     0.000  -0.723    pass
+   ``s_bg_tdata[0]`` hold              slow      1.204     1.204     0.000   1.348    pass
+   ``m_out_tready`` setup              slow      0.605     0.605     0.000   0.794    pass
+   ``m_out_tready`` hold               slow      0.944     0.944     0.000   1.094    pass
+   ``m_out_tdata[0]`` clock-to-output  slow      3.225     3.225     0.000   3.387    pass
+   ``s_bg_tready`` clock-to-output     slow      2.818     2.818     0.000   2.959    pass
+   ``clk_video`` insertion, earliest   slow      1.907     1.907     0.000   1.811    pass
+   ``clk_video`` insertion, latest     slow      2.257     2.257     0.000   2.370    pass
+   ``s_prev_tdata[0]`` setup           typ      -0.599    -0.599     0.000  -0.501    pass
+   ``s_prev_tdata[0]`` hold            typ       0.780     0.780     0.000   0.872    pass
+   ``s_bg_tdata[0]`` setup             typ      -0.604    -0.604     0.000  -0.505    pass
+   ``s_bg_tdata[0]`` hold              typ       0.806     0.806     0.000   0.899    pass
+   ``m_out_tready`` setup              typ       0.269     0.269     0.000   0.387    pass
+   ``m_out_tready`` hold               typ       0.647     0.647     0.000   0.742    pass
+   ``m_out_tdata[0]`` clock-to-output  typ       2.021     2.022     0.000   2.123    pass
+   ``s_bg_tready`` clock-to-output     typ       1.797     1.798     0.000   1.888    pass
+   ``clk_video`` insertion, earliest   typ       1.234     1.234     0.000   1.173    pass
+   ``clk_video`` insertion, latest     typ       1.471     1.471     0.000   1.545    pass
+   ``s_prev_tdata[0]`` setup           fast     -0.452    -0.452     0.000  -0.385    pass
+   ``s_prev_tdata[0]`` hold            fast      0.560     0.560     0.000   0.624    pass
+   ``s_bg_tdata[0]`` setup             fast     -0.458    -0.458     0.000  -0.390    pass
+   ``s_bg_tdata[0]`` hold              fast      0.579     0.579     0.000   0.643    pass
+   ``m_out_tready`` setup              fast      0.065     0.065     0.000   0.141    pass
+   ``m_out_tready`` hold               fast      0.494     0.494     0.000   0.558    pass
+   ``m_out_tdata[0]`` clock-to-output  fast      1.348     1.348     0.000   1.415    pass
+   ``s_bg_tready`` clock-to-output     fast      1.228     1.228     0.000   1.290    pass
+   ``clk_video`` insertion, earliest   fast      0.857     0.857     0.000   0.814    pass
+   ``clk_video`` insertion, latest     fast      1.032     1.032     0.000   1.083    pass
    ==================================  =======  ========  ========  ======  ========  ========
 
 The earliest clock-to-output path, which the models do not hold, is given in Table 12.
 
-.. table:: Table 12. Earliest clock-to-output in the timer, run 18 (ns)
+.. table:: Table 12. Earliest clock-to-output in the timer, release 1.1 (run 19) (ns)
 
    ====================  =======  ============  ============  ========
    Output                Corner   Earliest      Latest        5% OCV
    ====================  =======  ============  ============  ========
-   ``m_out_tdata[0]``    slow      3.115         3.207         2.959
-   ``s_bg_tready``       slow      2.759         2.797         2.621
-   ``m_out_tdata[0]``    typ       1.945         2.010         1.848
-   ``s_bg_tready``       typ       1.754         1.780         1.666
-   ``m_out_tdata[0]``    fast      1.309         1.340         1.243
-   ``s_bg_tready``       fast      1.200         1.214         1.140
+   ``m_out_tdata[0]``    slow      3.133         3.225         2.976
+   ``s_bg_tready``       slow      2.780         2.818         2.641
+   ``m_out_tdata[0]``    typ       1.957         2.022         1.859
+   ``s_bg_tready``       typ       1.771         1.798         1.683
+   ``m_out_tdata[0]``    fast      1.317         1.348         1.251
+   ``s_bg_tready``       fast      1.214         1.228         1.154
    ====================  =======  ============  ============  ========
 
-In run 18, the fast view read in place of the typical one failed every arc, by 0.143 to 0.670 ns,
-so the comparison refuses a wrong view. The latest insertion delay at the slow corner (2.23 ns
-without derates in run 18) is within the specification's 3.0 ns limit.
+In run 19, the fast view read in place of the typical one failed every arc, by 0.146 to 0.674 ns,
+so the comparison refuses a wrong view. The latest insertion delay at the slow corner (2.26 ns
+without derates in run 19) is within the specification's 3.0 ns limit.
 
 9.7 Not checked
 ---------------
 
 The slow model of run 15 has been read by OpenSTA in a one-cell netlist
-(``runs/handoff-views.rst``). The models of run 18 have been compared with the timer only, as in
-Table 11, and no chip-level tool has read them. The GDS was not compared with the layout that
-sign-off checks, and the LEF was not tried with a router at the chip. The scan shift and
-BIST constraints are handed over without a timing model.
+(``runs/handoff-views.rst``). The models of release 1.1 (run 19) have been compared with the timer
+only, as in Table 11, and no chip-level tool has read them. The GDS was not compared with the
+layout that sign-off checks, and the LEF was not tried with a router at the chip. The scan shift
+and BIST constraints are handed over without a timing model.
 
 10 Sign-off Status
 ==================
 
 Sign-off covers three modes (func, shift and bist) at the slow corner (slow_1p08V_125C) for setup
 and hold, the fast corner (fast_1p32V_m40C) for hold and the typical corner (typ_1p20V_25C) for
-power and IR drop, with extracted parasitics and 5% derates. Run 18 gave SIGNOFF PASS, and every
-own check of the project passed, so the block is signed off. Note that the checkout took commit
-bc76072, which changed only the ECO script and the pending list, before its ECO stage started, so
-the stages from the ECO on ran on the files of bc76072. The checks of run 18 are given in Table 13.
+power and IR drop, with extracted parasitics and 5% derates. Release 1.1 has its own sign-off
+configuration, which adds the frozen check against the final database of release 1.0. Run 19 gave
+SIGNOFF PASS with 30 checks passed, the frozen check among them, and lock, rebuilt, levels and
+faults not applicable. Every own check of the project passed, so release 1.1 is signed off.
 
-.. table:: Table 13. Sign-off state, run 18
+Run 19 was ``make signoff`` from a clean checkout of commit edcf42d. It took 58 minutes and ended
+with status 0. The stage runner kept every stage of the flow, because no input had changed. The
+stages of release 1.0 came from a build of commit a0996b9 with identical inputs, and the two stages
+of the metal ECO from an earlier build in the same checkout. The checks of run 19 are given in
+Table 13.
+
+.. table:: Table 13. Sign-off state, release 1.1 (run 19)
 
    ===================================  ========  ==========================================================
    Check                                State     Figure
@@ -491,37 +548,62 @@ the stages from the ECO on ran on the files of bc76072. The checks of run 18 are
    RTL next-state check                 pass
    Coverage, mutants                    pass      99.8% of lines, 27 of 30 and 17 of 20 mutants
    Clock-domain crossings               pass
-   Setup and hold                       pass      +0.254 ns setup, +0.056 ns hold, every mode and corner
-   Static IR drop (sign-off)            pass      6.50 mV (0.54%) on VDD at 71.29 mW
+   Setup and hold                       pass      +0.265 ns setup, +0.068 ns hold, every mode and corner
+   Static IR drop (sign-off)            pass      6.50 mV (0.54%) on VDD at 71.25 mW
    Antennas                             pass      no net over a rule
    DRC                                  pass      no marker of the kit's rules (density not checked)
    Routing, LVS                         pass      no open, short or rule marker, and the layout matches the
                                                   netlist
    Parasitics                           pass      every loaded net extracted at the three corners
    Slew, capacitance, fanout            pass      no pin over its limit, every output behind a port buffer
-   Clock-pin slew, port skew            pass      76 ps clock-pin slew, port skew 0.157 ns in func and bist
-                                                  and 0.514 ns in shift
-   Clock insertion and skew             pass      2.189 / 0.338 ns at the slow corner
+   Clock-pin slew, port skew            pass      76 ps clock-pin slew, port skew 0.164 ns in func and bist
+                                                  and 0.181 ns in shift
+   Frozen against release 1.0           pass      base layers, ports, pins, outline and TopVia1 to TopMetal2
+                                                  unchanged, cells_added 0, cells_removed 0,
+                                                  cells_resized 0, cells_moved 0, nets_rerouted 122
+   Figures against the record           pass      18 figures within their tolerance of run 18's record
+   Clock insertion and skew             pass      2.212 / 0.344 ns in func and 2.264 / 0.396 ns in shift
+                                                  at the slow corner
    Virus to workload power ratio        pass      1.338 on the final netlist, at least 1.3
    Timing models against the timer      pass      every arc within 20 ps at the three corners
    ===================================  ========  ==========================================================
 
-The project's own checks on run 18's final netlist and database are given in Table 14.
+The last three rows come from the project's own checks and the hand-off target. Against run 18,
+setup rose from +0.254 ns to +0.265 ns and hold from +0.056 ns to +0.068 ns. The worst hold path is
+now ``u_mbist.state[10]`` to ``u_mbist.alternating`` at the fast corner in func and shift, where
+run 18 had an SRAM data input of block bank 5. The port skew in shift fell from 0.514 ns to
+0.181 ns, and the sign-off IR drop stayed at 6.50 mV.
 
-.. table:: Table 14. Own checks, run 18
+The project's own checks on the final netlist and database of release 1.1 in run 19 are given in
+Table 14.
+
+.. table:: Table 14. Own checks, release 1.1 (run 19)
 
    ========================  ========  ========================================================================
    Check                     State     Figure
    ========================  ========  ========================================================================
    Scan shift and capture    pass      8 chains of 812 flops, no wrong bit in shift, capture or unload
    BIST from the TAP         pass      a stuck bit and a bridge in each of the 11 memories, each reported alone
-   IR maps                   pass      13.62 mV at most at 1.25 times the power (virus, VDD)
+   IR maps                   pass      13.67 mV at most at 1.25 times the power (virus, VDD)
    Power ratio               pass      1.338 on standard cells, virus run of 46,660 cycles
-   Clock tree                pass      2.189 / 0.338 ns slow, 1.466 / 0.228 ns typical, 1.066 / 0.176 ns fast
+   Clock tree                pass      2.212 / 0.344 ns slow, 1.491 / 0.241 ns typical, 1.089 / 0.189 ns fast
+   Clock tree in shift       pass      2.264 / 0.396 ns slow, 1.491 / 0.241 ns typical, 1.089 / 0.189 ns fast
+   Shift tree, release 1.0   pass      fails as required, skew 0.784 ns over 0.6 ns at the slow corner
+   GDS against release 1.0   pass      every base layer equal, changes on Metal1 to Metal5 and Via1 to Via4
+   GDS with a moved cell     pass      fails as required, five base layers differ after one flip-flop is moved
    Reset to known outputs    pass      no control output unknown after reset
    Random memory state       pass      4 runs from random SRAM contents
    Floorplan and scan        pass      13 of 13 items
    ========================  ========  ========================================================================
 
-The IR-map check takes the solver's rounded figure where it is higher than the worst cell pin,
-which is why its VDD figure is above that of Table 5.
+The clock-tree figures are the latest arrival and the skew. Four checks are new in release 1.1.
+In the order of the table they are ``clock-tree-shift``, ``clock-tree-shift-start``,
+``gds-compare`` and ``gds-compare-fault``. The second and the fourth pass only when the check inside them fails. The
+second runs the clock-tree check in shift on release 1.0, and the fourth compares release 1.0's GDS
+with a copy in which one ``sg13g2_sdfrbpq_1`` has been moved. The GDS comparison ran on the final
+GDS files of both releases in run 19.
+
+The IR-map check takes the solver's rounded figure where it is higher than the worst cell pin. In
+run 19 that raises the workload's VDD figure to 13.00 mV and the virus run's VSS figure to
+10.79 mV at 1.25 times the power, above those of Table 5. The virus run's VDD figure equals that
+of Table 5.

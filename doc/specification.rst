@@ -887,9 +887,19 @@ of ``sg13g2_buf_16`` of its own from the port, one every 150 um along the east e
 channel. The chain's length sets the ring registers' arrival in shift against the arrival of the
 video registers. In shift the ``clk_video`` insertion and skew limits of section 13.4 must hold
 over the ring registers too, at every corner. The step of 150 um was set on the tree of run 15,
-whose mean arrival was 2.50 ns at the slow corner. The routed tree of run 18 arrives at 2.08 ns on
-average, and there the ring registers arrive up to 2.64 ns, which gives 0.78 ns of skew in shift
-at the slow corner. The chain must be shortened by about three buffers, which is open.
+whose mean arrival was 2.50 ns at the slow corner. In release 1.0 the routed tree arrives at 2.08
+ns on average, and the ring registers arrive up to 2.64 ns, which gives 0.78 ns of skew in shift
+at the slow corner.
+
+Release 1.1 shortens the feed in metal alone. The chain's fourth to seventh buffers
+(``clock_ring_chain3`` to ``clock_ring_chain6``) are left out, and ``clock_ring_chain2`` drives
+``clock_ring_chain7`` through one net of about 750 um. Each buffer costs about 0.10 ns at the slow
+corner, and four were chosen so that the ring registers' arrivals lie inside those of the video
+registers. The inputs of the buffers left out are tied to the nearest tie cells, and their
+outputs are left open. In shift the ring registers then arrive at 1.954 to 2.264 ns at the slow
+corner, within 0.396 ns of skew over every sink. Their paths into video registers lose the
+lateness that held them in release 1.0, and their worst hold in shift at the fast corner falls from
+0.362 to 0.179 ns.
 
 The measured figures are kept in the run records. Every later repair must keep the limits of
 section 13.4.
