@@ -41,6 +41,11 @@ standard-cell area, macros aside.
    17e   propagated   extracted   bc76072, run 17's routing   ECO            --         --         --      --        --     --          fourth-signoff.rst
    18    propagated   extracted   85d94ab to bc76072          sign-off       +0.254     0          +0.056  0         0      897,188     fourth-signoff.rst
    18r   propagated   extracted   run 18's database           release        +0.254     0          +0.056  0         0      897,188     release-1.0.rst
+   19t   propagated   extracted   run 18's database, ECO      sign-off       +0.265     0          +0.068  --        0      897,188     release-1.1.rst
+   19a   propagated   extracted   9522e2a, a0996b9's 1.0      own checks     --         --         --      --        --     --          release-1.1.rst
+   19    propagated   extracted   edcf42d, a0996b9's 1.0      sign-off       +0.265     0          +0.068  --        0      897,188     release-1.1.rst
+   19r   propagated   extracted   run 19's database           release        +0.265     0          +0.068  --        0      897,188     release-1.1.rst
+   19f   propagated   extracted   edcf42d, fresh clone        sign-off       +0.265     0          +0.068  --        0      897,188     release-1.1.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Slacks of runs 6 to 10 and 16 to 16d and 16f are the flow's own after
@@ -49,6 +54,13 @@ runs' databases as named, each for one change; 16e's hold is at the fast
 corner, from the ECO's own view. Run 11's are sign-off's, at the slow corner with extracted
 parasitics, and its DRC count is the markers of the kit's back-end rules
 (detailed routing itself ended with none).
+
+Runs 19t to 19 are release 1.1, the metal-only ECO on release 1.0's final
+database, which has no global route of its own, so they have no overflow
+figure. Run 19t tried it on run 18's database, run 19a stopped after its
+own checks, run 19 is the signed-off run, and run 19f built the same commit
+from an empty build folder. Hold is the worst of every mode
+and corner.
 
 The hand-off views of run 15 were traced on its final database, without a
 new run of the flow (``handoff-views.rst``).
