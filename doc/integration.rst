@@ -137,7 +137,7 @@ changes the func tree only through the 117 wide-rule clock nets, and its latest 
 25 ps later than that of release 1.0 at each corner. In run 19 the latest sinks in func at the slow
 corner are registers of ``u_vector_select`` and ``u_window_prev`` (2.211 to 2.212 ns), as in run
 18. The SRAM clock pins arrive between 0.14 and 0.24 ns before the registers' mean of 2.104 ns,
-within the 0.1 to 0.3 ns lead that the specification plans. In run 18 the lead was 0.13 to 0.23 ns
+within the 0.1 to 0.3 ns lead that the specification plans. In run 18 that lead was 0.13 to 0.23 ns
 before a mean of 2.082 ns.
 
 In shift at the slow corner the ring registers of release 1.1 arrive at 1.954 to 2.264 ns. The
