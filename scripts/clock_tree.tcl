@@ -172,13 +172,13 @@ proc sink_latency {pin} {
   return $found
 }
 
-# all_registers ignores case analysis, so registers behind the ring clock mux
-# are listed although this mode gives them clk_ring. Only the pins that
-# clk_video reaches count, and every SRAM clock pin must be one of them.
 # In shift the ring registers take clk_video through the ring clock mux
 set ring_mux_output u_clock_mux_ring.u_cell/X
 set ring_times {}
 
+# all_registers ignores case analysis, so registers behind the ring clock mux
+# are listed although this mode gives them clk_ring. Only the pins that
+# clk_video reaches count, and every SRAM clock pin must be one of them.
 set latencies {}
 set drivers   {}
 set levels    {}

@@ -101,7 +101,11 @@ drives no load; mutant survivors are listed in the sign-off report, among them
 the byte-mismatch registers of the BIST compare, which only a faulty memory
 can show; the flow's estimates of data paths are up to three times too
 pessimistic in total negative slack (`runs/estimates-and-extraction.rst`);
-input port buffers stand where placement leaves them.
+input port buffers stand where placement leaves them. Release 1.1 adds its
+own, listed in `runs/release-1.1.rst`: the ECO's hold check before routing
+cannot see the reroute of the wide-rule nets and relies on its 0.08 ns
+margin for it, and `runs/signoff.csv` still holds run 18's figures, which
+run 19's match within 2%.
 
 ## Building
 
