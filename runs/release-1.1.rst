@@ -199,7 +199,10 @@ The same guard, given a database with 13 buffers left out, stopped at
 The sign-off configuration of release 1.1 names release 1.0's final database
 under ``[frozen]`` and keeps its base layers, ports, pins and outline. Its
 ``layers`` list holds the layers that must stay as they were, which are the
-four above Metal5, so that Metal1 to Metal5 and their vias may change. The
+four above Metal5, so that Metal1 to Metal5 and their vias may change. A
+first form that listed Metal1 to Metal5 and Via1 to Via4, the layers the ECO
+may touch, failed on the trial database with "layer/Metal1: 76 changes" and
+the like on each of them, which showed how the check reads the list. The
 frozen check passed with these figures:
 
 .. code-block:: text
