@@ -8,18 +8,26 @@ SIGNOFF_CORES  ?= 8
 
 # Release that sign-off, the checks and the hand-off views take. Release 1.0
 # is the flow's own final database, release 1.1 that database after the
-# metal-only ECO.
-RELEASE ?= 1.1
+# metal-only ECO, and release 2.0 the same netlist placed and routed again
+# with spare cells and port buffers at the pins.
+RELEASE ?= 2.0
 ifeq ($(RELEASE),1.0)
   RELEASE_CONFIG  = signoff/topi_ovl.toml
   RELEASE_VARIANT = base
   RELEASE_STAGE   = finish
+  RELEASE_CHAINS  = base
 else ifeq ($(RELEASE),1.1)
   RELEASE_CONFIG  = signoff/topi_ovl_1_1.toml
   RELEASE_VARIANT = release_1_1
   RELEASE_STAGE   = metal-finish
+  RELEASE_CHAINS  = base
+else ifeq ($(RELEASE),2.0)
+  RELEASE_CONFIG  = signoff/topi_ovl_2_0.toml
+  RELEASE_VARIANT = release_2_0
+  RELEASE_STAGE   = finish-2.0
+  RELEASE_CHAINS  = release_2_0
 else
-  $(error RELEASE must be 1.0 or 1.1)
+  $(error RELEASE must be 1.0, 1.1 or 2.0)
 endif
 
 .PHONY: all bench function ci-function early ci signoff release clean
@@ -47,6 +55,9 @@ include flow/flow.mk
 
 PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
 FINAL_RESULTS  = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(RELEASE_VARIANT)
+
+# Scan chain order, written by the scan stitching of the release's placement
+SCAN_CHAIN_FILE = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(RELEASE_CHAINS)/scan_chains.txt
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
@@ -162,9 +173,9 @@ ir-maps: $(RELEASE_STAGE)
 	scripts/ir_maps.sh $(FINAL_RESULTS)/6_final.odb
 
 # The chain order is written by scan stitching, and release 1.1's ECO
-# changes no scan connection
+# changes no scan connection of release 1.0
 scan-shift: $(RELEASE_STAGE)
-	SCAN_CHAIN_FILE=$(FLOW_RESULTS)/scan_chains.txt scripts/scan_shift.sh $(FINAL_NETLIST)
+	SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) scripts/scan_shift.sh $(FINAL_NETLIST)
 
 reset-x: $(RELEASE_STAGE)
 	scripts/reset_x.sh $(FINAL_NETLIST)

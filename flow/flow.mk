@@ -124,3 +124,55 @@ layout-image: $(RELEASE_STAGE)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------------
+
+# The synthesized netlist of release 1.0 placed and routed again in the flow
+# variant release_2_0, with port buffers and spare cells fixed at the
+# floorplan. Each stage reads release 1.0's inputs of the same stage and the
+# variant's own settings, and none of release 1.0's stamps depends on them.
+include flow/release_2_0/eco.mk
+
+RELEASE_2_0_VARIANT = release_2_0
+RELEASE_2_0_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(RELEASE_2_0_VARIANT)
+RELEASE_2_0_ORFS    = DESIGN_CONFIG=$(abspath flow/config_2_0.mk) FLOW_VARIANT=$(RELEASE_2_0_VARIANT)
+RELEASE_2_0_INPUTS  = flow/config.mk flow/config_2_0.mk flow/stages/synth.mk flow/stages/floorplan.mk \
+                      flow/stages/place.mk flow/stages/cts.mk flow/stages/route.mk flow/stages/finish.mk \
+                      flow/release_2_0/floorplan.mk flow/release_2_0/place.mk flow/release_2_0/cts.mk
+
+.PHONY: floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 eco-2.0 finish-2.0
+
+floorplan-2.0: synth
+	mkdir -p $(RELEASE_2_0_RESULTS)
+	for file in 1_synth.odb 1_synth.sdc; do \
+	  cmp -s $(FLOW_RESULTS)/$$file $(RELEASE_2_0_RESULTS)/$$file || cp $(FLOW_RESULTS)/$$file $(RELEASE_2_0_RESULTS)/; \
+	done
+	$(STAGE) floorplan_2_0 synth "$(RELEASE_2_0_ORFS) do-floorplan" $(RELEASE_2_0_INPUTS) $(FLOORPLAN_INPUTS) \
+	  flow/release_2_0/floorplan_cells.tcl flow/release_2_0/spare_kinds.tcl flow/release_2_0/parasitics.tcl
+
+place-2.0: floorplan-2.0
+	$(STAGE) place_2_0 floorplan_2_0 "$(RELEASE_2_0_ORFS) do-place" $(RELEASE_2_0_INPUTS) $(PLACE_INPUTS)
+
+cts-2.0: place-2.0
+	$(STAGE) cts_2_0 place_2_0 "$(RELEASE_2_0_ORFS) do-cts" $(RELEASE_2_0_INPUTS) $(CTS_INPUTS) \
+	  flow/release_2_0/clock_tree.tcl
+
+grt-2.0: cts-2.0
+	$(STAGE) grt_2_0 cts_2_0 "$(RELEASE_2_0_ORFS) do-5_1_grt" $(RELEASE_2_0_INPUTS) $(GRT_INPUTS)
+
+route-2.0: grt-2.0
+	$(STAGE) route_2_0 grt_2_0 "$(RELEASE_2_0_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(RELEASE_2_0_INPUTS) $(ROUTE_INPUTS)
+
+# The ECO of release 1.0 with release 2.0's margins
+eco-2.0: route-2.0
+	ECO_SETUP_MARGIN=$(RELEASE_2_0_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RELEASE_2_0_ECO_HOLD_MARGIN) \
+	  STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/5_route.odb $(STAGE) eco_2_0 route_2_0 \
+	  "$(RELEASE_2_0_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco" \
+	  $(RELEASE_2_0_INPUTS) $(ECO_INPUTS) flow/release_2_0/eco.mk
+
+finish-2.0: eco-2.0
+	STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/6_final.gds $(STAGE) finish_2_0 eco_2_0 \
+	  "$(RELEASE_2_0_ORFS) do-finish do-gds" $(RELEASE_2_0_INPUTS) $(FINISH_INPUTS)

@@ -14,7 +14,13 @@ shift 3
 
 build=${FLOW_BUILD:?is not set}
 stamps=$build/stamps
-order=(synth floorplan place cts grt route eco finish metal_eco metal_finish)
+# Release 2.0's stages form a chain of their own, so a change in one release
+# never drops the other's stamps
+if [[ $stage == *_2_0 ]]; then
+  order=(floorplan_2_0 place_2_0 cts_2_0 grt_2_0 route_2_0 eco_2_0 finish_2_0)
+else
+  order=(synth floorplan place cts grt route eco finish metal_eco metal_finish)
+fi
 mkdir -p "$stamps"
 
 # A stage's stamp is a hash of its own inputs' names and content and of the

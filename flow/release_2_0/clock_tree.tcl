@@ -1,0 +1,194 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl
+# Clock trees behind the port buffers, ring feed sized
+# ----------------------------------------------------------------------------
+
+set block    [ord::get_db_block]
+set ::ring_mux [$block findInst u_clock_mux_ring.u_cell]
+
+# ----------------------------------------------------------------------------
+# Trees of release 1.x
+# ----------------------------------------------------------------------------
+
+# The shift input of the ring clock mux gets a feed of its own below, so it
+# is taken off clk_video first. Left on, it became a sink of the video tree,
+# and its branch buffer drove nothing once the feed had replaced it.
+[$::ring_mux findITerm A1] disconnect
+
+# The trees start from the nets named after the clock ports. Those nets now
+# end at the port buffers, so the buffers' output nets take the port names
+# while the trees are built.
+set clock_ports {clk_video clk_ring tck}
+foreach port $clock_ports {
+  [$block findNet $port] rename ${port}_pin
+  [$block findNet port_buffer_${port}_net] rename $port
+}
+
+source $::env(FLOW_DIR)/clock_trunk.tcl
+
+foreach port $clock_ports {
+  [$block findNet $port] rename port_buffer_${port}_net
+  [$block findNet ${port}_pin] rename $port
+}
+
+# ----------------------------------------------------------------------------
+# Ring shift feed
+# ----------------------------------------------------------------------------
+
+# In shift the ring registers take clk_video through the feed, and their
+# arrival must fall among the video registers'. The feed keeps the route that
+# ring_clock.tcl laid out, from the port buffer north to the channel and west
+# to the mux, and the number of buffers along it is chosen here on the trees
+# just built, with the same estimates that time them.
+set route {}
+for {set index 0} {[set buffer [$block findInst clock_ring_chain$index]] ne "NULL"} {incr index} {
+  lappend route [lrange [$buffer getLocation] 0 1]
+}
+set built $index
+lappend route [lrange [$::ring_mux getLocation] 0 1]
+
+set ::legs {}
+set ::route_length 0
+foreach from [lrange $route 0 end-1] to [lrange $route 1 end] {
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  lappend ::legs [list $from $to $length]
+  set ::route_length [expr {$::route_length + $length}]
+}
+
+# Point at a given distance along the route
+proc route_point {legs distance} {
+  foreach leg $legs {
+    lassign $leg from to length
+    if {$distance <= $length || $leg eq [lindex $legs end]} {
+      set share [expr {$length ? min(1.0, double($distance) / $length) : 0.0}]
+      return [list [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}] \
+                   [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+}
+
+# Removes the feed and lays out one of count buffers, evenly spaced and the
+# first at the route's start
+proc build_feed {count} {
+  set block [ord::get_db_block]
+  set shift_pin [$::ring_mux findITerm A1]
+  $shift_pin disconnect
+  for {set index 0} {[set buffer [$block findInst clock_ring_chain$index]] ne "NULL"} {incr index} {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set driver_net [$block findNet port_buffer_clk_video_net]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $::trunk_cell "clock_ring_chain$index"]
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block "clock_ring_chain${index}_clock"]
+    $driver_net setSigType CLOCK
+    [$buffer findITerm X] connect $driver_net
+    set point [route_point $::legs [expr {$index * $::route_length / $count}]]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+                        [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  $shift_pin connect $driver_net
+}
+
+# Registers below a clock net, through its buffers, inverters and gates, by
+# their timing names
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|inv|slgcp)_} [$master getName]]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [string map {\\ {}} [[$iterm getInst] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Shift mode on the placement estimates, at nominal delay as the clock tree
+# check takes it
+set_case_analysis 1 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+set ring_names [dict create]
+foreach name [registers_below [[$::ring_mux findITerm X] getNet]] {
+  dict set ring_names $name 1
+}
+set ring_pins  {}
+set video_pins {}
+foreach pin [all_registers -clock clk_video -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[dict exists $ring_names [get_full_name $cell]]} {
+    lappend ring_pins $pin
+  } else {
+    lappend video_pins $pin
+  }
+}
+puts "Ring feed: [llength $ring_pins] ring and [llength $video_pins] video registers"
+
+# Latest and earliest arrival over pins at the slow corner, in ns
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+}
+
+# Every count from half the built chain to two more is tried, and the one
+# with the least skew over both groups of registers is kept
+set best {}
+for {set count [expr {max(2, $built / 2)}]} {$count <= $built + 2} {incr count} {
+  build_feed $count
+  estimate_parasitics -placement
+  lassign [arrival_range $video_pins] video_late video_early
+  lassign [arrival_range $ring_pins] ring_late ring_early
+  set skew [expr {max($video_late, $ring_late) - min($video_early, $ring_early)}]
+  puts [format "Ring feed: %2d buffers, ring %.3f to %.3f ns, video %.3f to %.3f ns, shift skew %.3f ns" \
+    $count $ring_early $ring_late $video_early $video_late $skew]
+  if {![llength $best] || $skew < [lindex $best 1] - 0.001} {
+    set best [list $count $skew]
+  }
+}
+lassign $best count skew
+build_feed $count
+puts [format "Ring feed: %d buffers kept (ring_clock.tcl laid %d), estimated shift skew %.3f ns" $count $built $skew]
+
+unset_case_analysis [get_ports test_mode]
+unset_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Unloaded clock buffers
+# ----------------------------------------------------------------------------
+
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clock_|clk_video_leaf)} [$inst getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2} {
+    lappend unloaded [$inst getName]
+  }
+}
+if {[llength $unloaded]} {
+  error "clock buffers without a load: $unloaded"
+}
