@@ -139,6 +139,23 @@ modes  = ["shift"]
 reason = "the TAP stays on tck in test mode, and its BIST handshake still crosses through two flip-flops"
 
 # ----------------------------------------------------------------------------
+# Second bench
+# ----------------------------------------------------------------------------
+
+# BIST on faulty memories and a video reset pulse in test mode, for the
+# mutants that the design's bench cannot reach (specification, section
+# 15.3). Its files define the two SRAM macros with fault models, which stand
+# in for the kit's models in this bench alone. It counts for coverage and
+# mutants, but not at a release.
+[[extra_bench]]
+top      = "topi_bist_fault_tb"
+files    = ["tb/topi_tb_pkg.sv", "tb/topi_tb_host_pkg.sv", "tb/topi_tb_ring_if.sv", "tb/topi_tb_tap_if.sv",
+            "tb/topi_tb_stream_source.sv", "tb/topi_sram_fault_pkg.sv", "tb/topi_sram_fault_1p.sv",
+            "tb/topi_sram_fault_2p.sv", "tb/topi_bist_fault_tb.sv"]
+plusargs = ["+test=bist_lanes +first_lane=0 +last_lane=3", "+test=bist_lanes +first_lane=4 +last_lane=7",
+            "+test=bist_memories", "+test=test_mode_reset"]
+
+# ----------------------------------------------------------------------------
 # Coverage exclusions
 # ----------------------------------------------------------------------------
 
