@@ -1158,7 +1158,92 @@ Table 12 for what the command does not measure.
                                west group.
    ==========================  ========================================================================
 
-15.3 Status
+15.3 Fault bench and mutant survivors
+-------------------------------------
+
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control
+logic. The bench of Table 11 catches all but the six listed in Table 13: four need a faulty memory
+or a reset pulse in test mode, which that bench never applies, and two cannot be told from the
+design at the ports.
+
+A second bench, ``topi_bist_fault_tb``, runs as the command's extra bench for the first four. Its
+files define the two SRAM macros with fault models (``tb/topi_sram_fault_1p.sv`` and
+``tb/topi_sram_fault_2p.sv``), which wrap the kit's behavioural cores and read as the kit's models
+until the bench sets a stuck output bit or a byte inverted at one address in
+``topi_sram_fault_pkg``. The command takes them in this bench alone, so the bench of Table 11, gate
+simulation and every other check keep the kit's models. Its runs are:
+
+* ``+test=bist_lanes`` over lanes 0 to 3 and over lanes 4 to 7: one BIST run for each byte lane
+  with every memory faulty in that lane alone (the accumulator in the lane modulo 4), a stuck bit in
+  the even memories and an inverted byte in the odd ones. Every fail bit must be set.
+* ``+test=bist_memories``: four BIST runs, each with the memories whose number is the same modulo 4
+  faulty, which must set exactly their fail bits, then a run with no fault, which must set none.
+* ``+test=test_mode_reset``: a frame through the block, then an apply, with ``clk_ring`` stopped
+  while its request stands. In one low half of ``clk_video``, ``test_mode`` rises, ``rst_ring_n``
+  falls and ``rst_video_n`` pulses low and high again. The video side then has no complete set and
+  no apply request to serve (section 7.3), so no beat may come out in the next 3,000 cycles of an
+  offered frame.
+
+The extra bench counts for coverage and mutants but not at a release, where the bench of Table 11
+alone binds with 27 of 30 and 17 of 20 (bars 26 and 14).
+
+.. table:: Table 13. Mutant survivors of the bench of Table 11
+
+   ======  ==============================  ===========================================================
+   Mutant  Change and place                Killing test or reason
+   ======  ==============================  ===========================================================
+   3       ``byte_mismatch[0]`` of block   ``bist_lanes`` over lanes 0 to 3 and ``bist_memories``:
+           bank 6 stuck at 0,              with bank 6 faulty in byte 0 alone, fail bit 6 stays low.
+           ``topi_sram_1p512x64.sv:92``,
+           ``u_block_state.gen_bank[6]``
+
+   15      ``byte_mismatch[0]`` of the     Both ``bist_lanes`` runs and ``bist_memories``: with the
+           accumulator stuck at 0 in the   accumulator faulty in byte 0 alone, fail bit 10 stays low.
+           OR of the byte mismatches,
+           ``topi_sram_2p512x32.sv:122``,
+           ``u_block_state.u_accum_sram``
+
+   22      ``data_out`` of the apply       ``test_mode_reset``: the output keeps the request seen
+           request synchronizer never      before the pulse, is served after it, and the offered frame
+           reset, ``topi_sync.sv:17``,     starts with no set applied. Outside test mode a reset lasts
+           ``u_config_sync.``              two clock edges, through which the output takes the reset
+           ``u_apply_request_sync``        first stage, so only test mode shows it.
+
+   99      ``phase == VOTE_JUDGE`` stuck   No test: the register then loads the slice of the tile in
+           at 1 in the load of the tile    hand in every cycle, not only at the judge. It is read only
+           word register ``new_word``,     by the buffered tile write, which leaves within a cycle or
+           ``topi_tile_state.sv:374``      two of the judge, waiting only for a compositing read and an
+                                           old-tile read that a vote issues. The slice's inputs (old
+                                           tile word, vote record, tile number, frame set) change only
+                                           with the next vote, at least 16 ``clk_pipe`` cycles after
+                                           the last (one a 16-beat segment), or at a frame start,
+                                           which waits for the write. So the register holds the
+                                           judged value until the write. The eleven runs of Table 11
+                                           measured the write one cycle after the judge and the next
+                                           vote at least 10 cycles after it.
+
+   106     ``bist_enable`` stuck at 1 as   No test: the two registers then load in every cycle.
+           the load condition of the       Outside BIST the engine's expected bit and data bus change
+           expected and background         only in its run state, so they hold still, and the copies
+           copies of byte 3 of block       differ from the design's only before the first run or after
+           bank 1,                         a video reset in a run. They are read only by the byte's
+           ``topi_sram_1p512x64.sv:84``,   mismatch register, which loads only in BIST, and it reaches
+           ``u_block_state.gen_bank[1]``   a fail bit only with the compare flag, 512 cycles or more
+                                           into a run (its first element only writes), while both
+                                           load the expected bit from its first cycle. The change
+                                           costs only the power that the clock gate saves.
+
+   107     ``group_mask[9]`` inverted in   Both ``bist_lanes`` runs and ``bist_memories``: tile bank
+           the memory enables of the       1 and the accumulator, which share that enable, are then
+           BIST engine,                    tested in groups 0 to 2, where their compare is masked,
+           ``topi_mbist.sv:304``           and not at all in group 3, so fail bits 9 and 10 stay low.
+   ======  ==============================  ===========================================================
+
+The mutants are numbered as the command reports them, with its default draw. Each killing test fails
+with its mutant applied by hand to a copy of the RTL and in the command's own report, and passes on
+the design.
+
+15.4 Status
 -----------
 
 The RTL is frozen at commit f3e4051 (section 1). The runs and their figures are kept in the

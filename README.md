@@ -97,15 +97,19 @@ Runs are listed in `runs/runs.rst` with a record of each.
 
 Weaknesses: the fitted clock wire values read the routed tree 0.34 ns slower
 than it is; one clock branch buffer of the video tree (`clock_branch_275`)
-drives no load; mutant survivors are listed in the sign-off report, among them
-the byte-mismatch registers of the BIST compare, which only a faulty memory
-can show; the flow's estimates of data paths are up to three times too
-pessimistic in total negative slack (`runs/estimates-and-extraction.rst`);
-input port buffers stand where placement leaves them. Release 1.1 adds its
-own, listed in `runs/release-1.1.rst`: the ECO's hold check before routing
-cannot see the reroute of the wide-rule nets and relies on its 0.08 ns
-margin for it, and `runs/signoff.csv` still holds run 18's figures, which
-run 19's match within 2%.
+drives no load; two mutant survivors, the load guard of the tile word register
+and a load enable of the BIST compare, cannot be told from the design at the
+ports and stay in the sign-off report (specification, Table 13), and the fault
+bench `topi_bist_fault_tb` that kills the other four is an extra bench, which
+sign-off does not count at a release, where the design's bench alone catches
+27 of 30 and 17 of 20 mutants; the flow's estimates of data paths are up to
+three times too pessimistic in total negative slack
+(`runs/estimates-and-extraction.rst`); input port buffers stand where
+placement leaves them. Release 1.1 adds its own, listed in
+`runs/release-1.1.rst`: the ECO's hold check before routing cannot see the
+reroute of the wide-rule nets and relies on its 0.08 ns margin for it, and
+`runs/signoff.csv` still holds run 18's figures, which run 19's match within
+2%.
 
 ## Building
 
