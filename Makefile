@@ -16,16 +16,20 @@ ifeq ($(RELEASE),1.0)
   RELEASE_VARIANT = base
   RELEASE_STAGE   = finish
   RELEASE_CHAINS  = base
+  RELEASE_PLACE   = place
 else ifeq ($(RELEASE),1.1)
   RELEASE_CONFIG  = signoff/topi_ovl_1_1.toml
   RELEASE_VARIANT = release_1_1
   RELEASE_STAGE   = metal-finish
   RELEASE_CHAINS  = base
+  RELEASE_PLACE   = place
 else ifeq ($(RELEASE),2.0)
   RELEASE_CONFIG  = signoff/topi_ovl_2_0.toml
   RELEASE_VARIANT = release_2_0
   RELEASE_STAGE   = finish-2.0
   RELEASE_CHAINS  = release_2_0
+  RELEASE_PLACE   = place-2.0
+  RELEASE_SETTINGS = flow/release_2_0
 else
   $(error RELEASE must be 1.0, 1.1 or 2.0)
 endif
@@ -53,18 +57,20 @@ ci-function:
 
 include flow/flow.mk
 
-PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
+# The release's placement, which CI and the floorplan check take
+PLACED_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(RELEASE_CHAINS)
+PLACED_ODB     = $(PLACED_RESULTS)/3_place.odb
 FINAL_RESULTS  = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(RELEASE_VARIANT)
 
 # Scan chain order, written by the scan stitching of the release's placement
 SCAN_CHAIN_FILE = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(RELEASE_CHAINS)/scan_chains.txt
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(RELEASE_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
 
 ci: ci-function
 	$(MAKE) state-fill
-	$(MAKE) place
+	$(MAKE) $(RELEASE_PLACE)
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
@@ -115,6 +121,9 @@ CHECKS = state-fill check-floorplan clock-tree clock-tree-shift power-ratio-fina
          bist-netlist
 ifeq ($(RELEASE),1.1)
   CHECKS += clock-tree-shift-start gds-compare gds-compare-fault
+endif
+ifeq ($(RELEASE),2.0)
+  CHECKS += port-buffers port-buffers-fault
 endif
 
 .PHONY: checks $(CHECKS) clock-tree-shift-start gds-compare gds-compare-fault power-ratio handoff handoff-views
@@ -176,6 +185,19 @@ ir-maps: $(RELEASE_STAGE)
 # changes no scan connection of release 1.0
 scan-shift: $(RELEASE_STAGE)
 	SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) scripts/scan_shift.sh $(FINAL_NETLIST)
+
+# Release 2.0 fixes a buffer beside every signal pin at the floorplan
+.PHONY: port-buffers port-buffers-fault
+port-buffers: $(RELEASE_STAGE)
+	ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -threads $(FLOW_CORES) -exit \
+	  scripts/port_buffer_check.tcl
+
+# The check must refuse one buffer moved 100 um from its pin
+port-buffers-fault: $(RELEASE_STAGE)
+	mkdir -p build/checks
+	! PORT_BUFFER_FAULT=moved ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash \
+	  -threads $(FLOW_CORES) -exit scripts/port_buffer_check.tcl > build/checks/port_buffers_fault.log 2>&1
+	grep -h "^PORT BUFFERS FAIL" build/checks/port_buffers_fault.log
 
 reset-x: $(RELEASE_STAGE)
 	scripts/reset_x.sh $(FINAL_NETLIST)

@@ -904,6 +904,80 @@ lateness that held them in release 1.0, and their worst hold in shift at the fas
 The measured figures are kept in the run records. Every later repair must keep the limits of
 section 13.4.
 
+Release 2.0 builds the same trees from the port buffer of ``clk_video`` (section 12.6) and lays the
+feed out along the same route, but the flow chooses its length on the tree that it has just built
+(``flow/release_2_0/clock_tree.tcl``). The mux's ``clk_video`` input is taken off the video tree
+before the tree is built, so that no branch is made for it. The hook then tries every count of
+``sg13g2_buf_16`` from half the laid-out chain to two more, evenly spaced along the route, and keeps
+the count with the least skew over the ring and video registers in shift at the slow corner, on the
+placement estimates of the clock tree stage. The clock-net values of these estimates were fitted
+again on the extraction of release 1.1, so that the estimate reads the routed tree within 0.1 ns.
+Finally the hook fails if any buffer of the three trees drives no load.
+
+12.6 Port buffers
+-----------------
+
+From release 2.0 every signal port meets exactly one buffer, which the floorplan places on the free
+row nearest to the pin and fixes before global placement (``flow/release_2_0/floorplan_cells.tcl``).
+An input port drives the buffer's input, and an output port, ``scan_out`` included, is driven by the
+buffer's output. The net between pin and buffer is held (dont_touch), so that no later step puts a
+cell on it, and the ECO finds every output already buffered and adds none. Scan stitching joins the
+``scan_out`` buffers to the chains in place of their tie cells. The data ports take
+``sg13g2_buf_4``, the cell that the port budgets assume outside the block, and the clock ports take
+``sg13g2_buf_16``, the trunk cell of section 12.5. The clock trees start at these buffers'
+outputs. A buffer is named ``port_buffer_`` followed by its port's name without brackets.
+
+The project's port buffer check (section 15.2) holds every signal port of the final database to one
+fixed buffer within 50 um of its pin.
+
+12.7 Spare cells
+----------------
+
+Release 2.0 carries spare cells for functional changes in metal after tape-out. They are made by the
+floorplan before placement, as fixed and dont_touch instances, so that placement, the clock trees,
+repair and routing work around them and none of them joins a scan chain, a clock tree or a repair.
+Each group holds the cells of one of three kinds, listed in Table 11, and the kinds take turns over
+the groups.
+
+.. table:: Table 11. Kinds of spare group
+
+   =====  ====================================================================  =====
+   Kind   Cells (``sg13g2_``)                                                   Cells
+   =====  ====================================================================  =====
+   logic  ``tielo``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``          5
+   drive  ``tielo``, ``inv_1``, ``inv_4``, ``buf_2``, ``buf_8``                 5
+   state  ``tielo``, ``tiehi``, ``mux2_1``, ``xor2_1``, ``xnor2_1``,            6
+          ``dfrbpq_1``
+   =====  ====================================================================  =====
+
+The flip-flop is the design's reset flip-flop before the scan swap. A register added by a metal
+change cannot join a scan chain, so a scan flip-flop would only add area, and scan stitching takes
+every scan flip-flop that it finds. Every spare input is tied through a tie cell of its own group:
+the flip-flop's clock, data and the other gates' inputs low, the flip-flop's reset high (inactive).
+Every spare output is left open. An instance is named ``spare_<group>_<position>_<cell>``, and the
+tie nets ``spare_<group>_low`` and ``spare_<group>_high``.
+
+A change in metal can use a spare only within a short wire of the logic that it changes. Every
+standard cell of the design must therefore have a group within 200 um, the reach of a repeater-free
+net at the slow corner of a few hundred picoseconds. The groups start on a staggered grid of
+300 by 260 um, whose triangles have a circumradius of 173 um::
+
+    side            sqrt(150^2 + 260^2) um                   = 300 um
+    circumradius    side^2 / (2 x 260 um)                    = 173 um
+
+Each grid point moves to the nearest open row outside the macros' keep-outs, and the cells of its
+group take the free places nearest to it, in one row where the row is open and over a few rows in
+the narrow gaps between macros. Rows sampled every 20 um along and every fourth row up stand for the
+cells to come, and while any sample lies more than 185 um from a group, the farthest gets a group of
+its own (15 um is kept for the steps between samples). The floorplan of release 2.0 has 51 groups on
+the grid and 18 added, 69 in all, with 23 of each kind: 368 cells of 4,757 um\ :sup:`2`, about 1%
+of the 34,588 logic cells. The groups of the band lie about 300 um apart and those of the channels
+and pockets closer, where the macros leave less open row.
+
+The project's spare check (section 15.2) reads the final database and gives the count by type, the
+largest distance from a standard cell to the nearest group, and that no spare input floats and no
+spare output drives a net.
+
 13 Timing Budgets
 =================
 
@@ -1062,9 +1136,9 @@ and checks each output beat against a frame-level reference model written from s
 bench drives the ports only and holds ``test_mode`` and ``scan_en`` at 0. It runs ``clk_video`` at
 the period it is given, ``clk_ring`` at 40 ns and ``tck`` at 100 ns. A run passes when its last line
 is ``BENCH PASS`` with no failure, error or failed assertion before it. The runs are listed in
-Table 11. They take under 40 seconds together.
+Table 12. They take under 40 seconds together.
 
-.. table:: Table 11. Testbench runs
+.. table:: Table 12. Testbench runs
 
    ========================  ==========================================================================
    Run                       Content
@@ -1112,11 +1186,11 @@ Table 11. They take under 40 seconds together.
                              both (``both``). The stored state is invalid at these points, so the
                              reference model is unchanged. The wrapper reaches inside the design,
                              which the sign-off command does not allow in the bench, so it runs as
-                             the project check of random state (Table 12).
+                             the project check of random state (Table 13).
    ========================  ==========================================================================
 
 The sign-off bench starts the SRAM models at zero on the RTL. Random contents at reset and after
-BIST are covered by the random-state check of Table 12, and the BIST netlist check starts its
+BIST are covered by the random-state check of Table 13, and the BIST netlist check starts its
 memories random.
 
 15.2 Project checks
@@ -1124,9 +1198,9 @@ memories random.
 
 The sign-off command checks the bench, coverage and mutants, equivalence, clock-domain crossings,
 timing in all modes and corners, the layout and static IR drop. The project adds the checks in
-Table 12 for what the command does not measure.
+Table 13 for what the command does not measure.
 
-.. table:: Table 12. Project checks
+.. table:: Table 13. Project checks
 
    ==========================  ========================================================================
    Check                       Measure and limit
@@ -1162,7 +1236,7 @@ Table 12 for what the command does not measure.
 -------------------------------------
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control
-logic. The bench of Table 11 catches all but the six listed in Table 13: four need a faulty memory
+logic. The bench of Table 12 catches all but the six listed in Table 14: four need a faulty memory
 or a reset pulse in test mode, which that bench never applies, and two cannot be told from the
 design at the ports.
 
@@ -1170,7 +1244,7 @@ A second bench, ``topi_bist_fault_tb``, runs as the command's extra bench for th
 files define the two SRAM macros with fault models (``tb/topi_sram_fault_1p.sv`` and
 ``tb/topi_sram_fault_2p.sv``), which wrap the kit's behavioural cores and read as the kit's models
 until the bench sets a stuck output bit or a byte inverted at one address in
-``topi_sram_fault_pkg``. The command takes them in this bench alone, so the bench of Table 11, gate
+``topi_sram_fault_pkg``. The command takes them in this bench alone, so the bench of Table 12, gate
 simulation and every other check keep the kit's models. Its runs are:
 
 * ``+test=bist_lanes`` over lanes 0 to 3 and over lanes 4 to 7: one BIST run for each byte lane
@@ -1184,10 +1258,10 @@ simulation and every other check keep the kit's models. Its runs are:
   no apply request to serve (section 7.3), so no beat may come out in the next 3,000 cycles of an
   offered frame.
 
-The extra bench counts for coverage and mutants but not at a release, where the bench of Table 11
+The extra bench counts for coverage and mutants but not at a release, where the bench of Table 12
 alone binds with 27 of 30 and 17 of 20 (bars 26 and 14).
 
-.. table:: Table 13. Mutant survivors of the bench of Table 11
+.. table:: Table 14. Mutant survivors of the bench of Table 12
 
    ======  ==============================  ===========================================================
    Mutant  Change and place                Killing test or reason
@@ -1218,7 +1292,7 @@ alone binds with 27 of 30 and 17 of 20 (bars 26 and 14).
                                            with the next vote, at least 16 ``clk_pipe`` cycles after
                                            the last (one a 16-beat segment), or at a frame start,
                                            which waits for the write. So the register holds the
-                                           judged value until the write. The eleven runs of Table 11
+                                           judged value until the write. The eleven runs of Table 12
                                            measured the write one cycle after the judge and the next
                                            vote at least 10 cycles after it.
 

@@ -101,16 +101,20 @@ place-timing: place
 	  MODE=$$mode $(OPENROAD_SCRIPT) flow/mode_timing.tcl > $(FLOW_BUILD)/place_timing_$$mode.log 2>&1 || exit 1; \
 	done
 
-check-floorplan: place
-	$(OPENROAD_SCRIPT) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1 || { cat $(FLOW_BUILD)/check_floorplan.log; exit 1; }
+# The release's placement, with its variant's settings over the stage files
+CHECK_FLOORPLAN = RESULTS_DIR=$(PLACED_RESULTS) VARIANT_SETTINGS=$(RELEASE_SETTINGS) \
+                  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(RELEASE_PLACE)
+	$(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan.log 2>&1 || { cat $(FLOW_BUILD)/check_floorplan.log; exit 1; }
 	grep -h "^PASS\|^FAIL" $(FLOW_BUILD)/check_floorplan.log
 
 # The check must refuse a database with one macro flipped, settings that let
 # signals onto TopMetal1, and cells counted without the scan swap
-check-floorplan-fault: place
-	! FLOORPLAN_FAULT=flipped_macro $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_flipped.log 2>&1
-	! FLOORPLAN_FAULT=signal_layer $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_layer.log 2>&1
-	! FLOORPLAN_FAULT=no_scan $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_scan.log 2>&1
+check-floorplan-fault: $(RELEASE_PLACE)
+	! FLOORPLAN_FAULT=flipped_macro $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_flipped.log 2>&1
+	! FLOORPLAN_FAULT=signal_layer $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_layer.log 2>&1
+	! FLOORPLAN_FAULT=no_scan $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_scan.log 2>&1
 	grep -h "^FAIL" $(FLOW_BUILD)/check_floorplan_flipped.log $(FLOW_BUILD)/check_floorplan_layer.log \
 	  $(FLOW_BUILD)/check_floorplan_scan.log
 

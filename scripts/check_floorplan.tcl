@@ -37,7 +37,13 @@ set dbu    [$placed getDbUnitsPerMicron]
 
 # Flow settings, from the main file and each stage's file
 set settings {}
-foreach file [concat flow/config.mk [lsort [glob flow/stages/*.mk]]] {
+# A flow variant's own files, named by VARIANT_SETTINGS, come last and
+# override the stage files
+set setting_files [concat flow/config.mk [lsort [glob flow/stages/*.mk]]]
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+  lappend setting_files {*}[lsort [glob $::env(VARIANT_SETTINGS)/*.mk]]
+}
+foreach file $setting_files {
   set config [open $file]
   foreach line [split [read $config] \n] {
     if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {

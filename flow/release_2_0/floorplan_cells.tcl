@@ -19,6 +19,7 @@ set die   [$block getDieArea]
 # stretches still free, and every cell placed here takes its stretch out.
 set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::origin     [$core xMin]
 set ::free {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -54,7 +55,13 @@ proc nearest_space {x y width} {
       continue
     }
     set left [expr {min(max($x, $low), $high - $width)}]
-    set left [expr {$low + (($left - $low) / $::site_width) * $::site_width}]
+    set left [expr {$::origin + ($left - $::origin + $::site_width - 1) / $::site_width * $::site_width}]
+    if {$left + $width > $high} {
+      incr left -$::site_width
+    }
+    if {$left < $low} {
+      continue
+    }
     set distance [expr {hypot($left - $x, $row_y - $y)}]
     if {![llength $best] || $distance < [lindex $best 0]} {
       set best [list $distance $row_y $left $orient]
@@ -67,7 +74,6 @@ proc place_fixed {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
   take $y $x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
@@ -77,7 +83,9 @@ proc place_fixed {inst x y orient} {
 
 # Every data port meets one buffer beside its pin. The net between pin and
 # buffer is held, so repair never puts a cell on it and the port's load and
-# drive stay those of one cell. Clock ports take the clock tree's cell.
+# drive stay those of one cell. The buffer itself is only fixed in place,
+# because scan stitching must reconnect the scan_out buffers' inputs. Clock
+# ports take the clock tree's cell.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -283,7 +291,7 @@ foreach group $::groups {
       }
       default {
         foreach mterm [$master getMTerms] {
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
             continue
           }
           set net [expr {[$mterm getName] eq "RESET_B" ? $high : $low}]

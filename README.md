@@ -99,7 +99,7 @@ Weaknesses: the fitted clock wire values read the routed tree 0.34 ns slower
 than it is; one clock branch buffer of the video tree (`clock_branch_275`)
 drives no load; two mutant survivors, the load guard of the tile word register
 and a load enable of the BIST compare, cannot be told from the design at the
-ports and stay in the sign-off report (specification, Table 13), and the fault
+ports and stay in the sign-off report (specification, Table 14), and the fault
 bench `topi_bist_fault_tb` that kills the other four is an extra bench, which
 sign-off does not count at a release, where the design's bench alone catches
 27 of 30 and 17 of 20 mutants; the flow's estimates of data paths are up to
