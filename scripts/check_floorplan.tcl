@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # FLOORPLAN_FAULT=flipped_macro, signal_layer or no_scan plants one fault in
-# memory, which the check must catch. no_scan counts each scan flop at the
-# size of its plain twin, as a database without the scan swap would.
+# memory, which the check must catch. no_scan takes each scan flop as its
+# plain twin, in size and in the chains, as a database without the scan swap
+# would.
 
 set fault [expr {[info exists ::env(FLOORPLAN_FAULT)] ? $::env(FLOORPLAN_FAULT) : ""}]
 
@@ -461,14 +462,22 @@ proc clock_input {inst} {
   return "NULL"
 }
 
+# Spare flip-flops stay out of the chains and have no clock
 set scan_flops 0
 foreach inst [$placed getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$fault eq "no_scan"} {
+    regsub {^sg13g2_sdf} $master sg13g2_df master
+  }
+  if {[string match sg13g2_sdf* $master]} {
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} {
       lappend problems "[$inst getName] is in no chain"
     }
-  } elseif {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+  } elseif {[string match sg13g2_df* $master]} {
     set clock [[$inst findITerm CLK] getNet]
     set source ""
     for {set hop 0} {$hop < 4 && $clock ne "NULL"} {incr hop} {

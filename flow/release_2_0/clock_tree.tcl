@@ -31,6 +31,20 @@ foreach port $clock_ports {
   [$block findNet ${port}_pin] rename $port
 }
 
+# The spare flip-flops' tie nets reach clock pins, so clock_trunk.tcl hands
+# them to the tree builder, which then stops at the dont_touch spares
+# (ODB-0370). They are no clocks and are taken off its list.
+set builder_nets [lsearch -all -inline -not [lindex $::env(CTS_ARGS) 1] spare_*]
+if {[llength $builder_nets]} {
+  set ::env(CTS_ARGS) [lreplace $::env(CTS_ARGS) 1 1 $builder_nets]
+} else {
+  rename ::clock_tree_synthesis {}
+  proc ::clock_tree_synthesis {args} {
+    puts "Clock trunk: tree builder not run"
+  }
+}
+puts "Clock tree: tree builder on [expr {[llength $builder_nets] ? $builder_nets : {no net}}]"
+
 # ----------------------------------------------------------------------------
 # Ring shift feed
 # ----------------------------------------------------------------------------
