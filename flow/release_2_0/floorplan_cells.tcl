@@ -272,6 +272,8 @@ while 1 {
 # reset, which is tied high.
 set index 0
 set cells 0
+set spares {}
+set spare_nets {}
 foreach group $::groups {
   set label [format %02d $index]
   set low   [odb::dbNet_create $block "spare_${label}_low"]
@@ -302,16 +304,18 @@ foreach group $::groups {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
+    lappend spares $inst
     incr position
     incr cells
   }
-  $low setDoNotTouch 1
-  if {$high ne ""} {
-    $high setDoNotTouch 1
-  }
+  lappend spare_nets $low {*}$high
   incr index
 }
 puts "Spare cells: $cells in $index groups, $grid_groups of them on the grid"
 
+# The supply pins are joined before the spares are held, because
+# global_connect passes over dont_touch instances (ODB-0383)
 global_connect
+foreach object [concat $spares $spare_nets] {
+  $object setDoNotTouch 1
+}
