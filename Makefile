@@ -172,6 +172,31 @@ reset-x: $(RELEASE_STAGE)
 bist-netlist: $(RELEASE_STAGE)
 	scripts/bist_netlist.sh $(FINAL_NETLIST)
 
+# Spare cells of release 2.0: group kinds, reach from every cell, ties and
+# open outputs, fixed placement
+SPARE_ODB       = $(FINAL_RESULTS)/6_final.odb
+SPARE_FAULT_DIR = build/spare_check
+SPARE_OPEN_PIN  = spare_00_01_nand2_1/A
+
+.PHONY: spare-check spare-check-fault
+spare-check: $(RELEASE_STAGE)
+	scripts/spare_check.sh $(SPARE_ODB)
+
+# The check must refuse the database with one spare input left open, and
+# with the group removed whose cells then lie farthest from any other group
+spare-check-fault: $(RELEASE_STAGE)
+	mkdir -p $(SPARE_FAULT_DIR)
+	rm -f $(SPARE_FAULT_DIR)/open_input.odb $(SPARE_FAULT_DIR)/group_removed.odb
+	ODB=$(SPARE_ODB) OUT=$(SPARE_FAULT_DIR)/open_input.odb PIN=$(SPARE_OPEN_PIN) \
+	  openroad -no_init -no_splash -threads 2 -exit tests/cases/spare_open_input.tcl
+	ODB=$(SPARE_ODB) OUT=$(SPARE_FAULT_DIR)/group_removed.odb \
+	  openroad -no_init -no_splash -threads 2 -exit tests/cases/spare_group_removed.tcl
+	! OUT=$(SPARE_FAULT_DIR) scripts/spare_check.sh $(SPARE_FAULT_DIR)/open_input.odb > $(SPARE_FAULT_DIR)/open_input.log
+	! OUT=$(SPARE_FAULT_DIR) scripts/spare_check.sh $(SPARE_FAULT_DIR)/group_removed.odb > $(SPARE_FAULT_DIR)/group_removed.log
+	grep -h "^FAIL spare ties" $(SPARE_FAULT_DIR)/open_input.log
+	grep -h "^  $(SPARE_OPEN_PIN) is open$$" $(SPARE_FAULT_DIR)/open_input.log
+	grep -h "^FAIL spare reach" $(SPARE_FAULT_DIR)/group_removed.log
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
