@@ -128,11 +128,28 @@ Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
 | `make layout-image` | the picture above, from the routed database |
 | `make state-fill` | bench runs with random memories after BIST and at the video reset (`scripts/state_fill.sh`) |
 | `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`; for release 1.1 also the shift clock tree on release 1.0, which must fail, and the GDS of both releases compared layer by layer, with a moved cell that must fail |
+| `make spare-check` | the spare cells of release 2.0 on its final database (`scripts/spare_check.sh`), described below |
+| `make spare-check-fault` | the same check on a copy with one spare input left open and on a copy with one group removed, both of which must fail |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the constraints of every mode, in `build/handoff`, with a manifest and the Liberty views checked against the timer |
 | `make handoff-views` | the same views from the database as it stands, without running the flow |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make signoff` | the level from RTL to GDS with every ECO, the sign-off command, `make checks` and `make handoff` |
 | `make release` | `signoff run --release` on the release's database and `make handoff`, after `make signoff` |
+
+Release 2.0 carries spare cells for later metal-only changes, in groups
+named `spare_<group>_<position>_<cell>`. `make spare-check` fails when a
+group does not hold exactly the cells of one kind in
+`flow/release_2_0/spare_kinds.tcl`, in that order, or when a placed standard
+cell lies more than 200 um from the centre of every group, a group's centre
+being the mean of its cells' centres. Fillers and decaps are not measured,
+because they carry no logic, and the kit has no tap cells. The check also
+fails when a spare input is open or on any net but its own group's tie net
+(low, or high for an active-low reset), when a spare output drives a net,
+when a tie net reaches anything but its own group's spare inputs, and when a
+spare is not FIRM or FIXED and dont_touch. A flip-flop's clock pin counts as an input, although the kit's
+views mark it as a clock pin. The fault cases leave `spare_00_01_nand2_1/A`
+open and remove the group whose cells would then lie farthest from any other
+group.
 
 Every target after the flow stages takes release 1.1 unless `RELEASE=1.0` is
 given, which uses `signoff/topi_ovl.toml` and the flow's own final database.
