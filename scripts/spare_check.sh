@@ -52,10 +52,7 @@ verdict=$(grep -E "^SPARE CHECK (PASS|FAIL)$" "$log" | tail -n 1)
 echo "log       $log"
 
 (( status != 124 )) || fail "timed out after $run_limit s"
-if [[ -z $verdict ]]; then
-  grep -E "^(FAIL|ERROR|Error)" "$log" | head -n 5
-  fail "openroad stopped with status $status and no verdict, see $log"
-fi
+[[ -n $verdict ]] || fail "openroad stopped with status $status and no verdict, see $log"
 if [[ $verdict == "SPARE CHECK PASS" ]] && (( status != 0 )); then
   fail "openroad stopped with status $status after a pass, see $log"
 fi
