@@ -93,7 +93,7 @@ release:
 clean:
 	rm -rf build/flow build/signoff build/checks build/handoff build/power build/ir \
 	  build/clock_tree build/clock_tree_shift build/clock_tree_shift_start build/gds_compare \
-	  build/scan_shift build/reset_x build/bist_netlist
+	  build/scan_shift build/reset_x build/bist_netlist build/spare_check
 
 # ----------------------------------------------------------------------------
 # Project checks the sign-off tool does not make
