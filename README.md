@@ -146,10 +146,10 @@ because they carry no logic, and the kit has no tap cells. The check also
 fails when a spare input is open or on any net but its own group's tie net
 (low, or high for an active-low reset), when a spare output drives a net,
 when a tie net reaches anything but its own group's spare inputs, and when a
-spare is not FIRM or FIXED and dont_touch. A flip-flop's clock pin counts as an input, although the kit's
-views mark it as a clock pin. The fault cases leave `spare_00_01_nand2_1/A`
-open and remove the group whose cells would then lie farthest from any other
-group.
+spare is not FIRM or FIXED and dont_touch. A flip-flop's clock pin counts as
+an input, although the kit's views mark it as a clock pin. The fault cases
+leave `spare_00_01_nand2_1/A` open and remove the group whose cells would
+then lie farthest from any other group.
 
 Every target after the flow stages takes release 1.1 unless `RELEASE=1.0` is
 given, which uses `signoff/topi_ovl.toml` and the flow's own final database.
