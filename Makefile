@@ -123,7 +123,7 @@ ifeq ($(RELEASE),1.1)
   CHECKS += clock-tree-shift-start gds-compare gds-compare-fault
 endif
 ifeq ($(RELEASE),2.0)
-  CHECKS += port-buffers port-buffers-fault
+  CHECKS += port-buffers port-buffers-fault spare-check spare-check-fault
 endif
 
 .PHONY: checks $(CHECKS) clock-tree-shift-start gds-compare gds-compare-fault power-ratio handoff handoff-views
