@@ -1,7 +1,6 @@
 // ----------------------------------------------------------------------------
 // topi_bist_fault_tb.sv
-// Second bench of Topi-OVL: memory BIST on faulty memories, and a video
-// reset pulse in test mode
+// BIST on faulty memories and test-mode reset bench
 // ----------------------------------------------------------------------------
 
 // Runs as sign-off's [[extra_bench]], so that the coverage and mutants checks

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // topi_sram_fault_1p.sv
-// Single-port 512x64 SRAM macro model with faults set from the bench
+// Single-port 512x64 SRAM model with faults
 // ----------------------------------------------------------------------------
 
 // Stands in for the kit's model of RM_IHPSG13_1P_512x64_c2_bm_bist in

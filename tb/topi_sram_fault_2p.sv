@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // topi_sram_fault_2p.sv
-// Two-port 512x32 SRAM macro model with faults set from the bench
+// Two-port 512x32 SRAM model with faults
 // ----------------------------------------------------------------------------
 
 // Stands in for the kit's model of RM_IHPSG13_2P_512x32_c2_bm_bist in

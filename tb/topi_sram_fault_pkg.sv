@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // topi_sram_fault_pkg.sv
-// Faults of the SRAM macro models of the fault bench, set from the bench
+// Fault settings of the fault bench SRAM models
 // ----------------------------------------------------------------------------
 
 // The fault models in topi_sram_fault_1p.sv and topi_sram_fault_2p.sv stand
