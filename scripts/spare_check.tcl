@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # spare_check.tcl
-# Spare cell groups: kinds, reach, ties and fixing
+# Spare cell groups: kinds, reach, ties, fixing, supplies
 # ----------------------------------------------------------------------------
 
 # Run in openroad by spare_check.sh, which sets the environment
@@ -242,6 +242,40 @@ verdict "spare reach" [lmap found [lsort -real -decreasing -index 0 $beyond] { d
   [format "farthest is %s, limit %.0f um, %d of %d cells beyond it (%d cells not placed)" \
     [describe $worst] $reach_limit [llength $beyond] $measured $unplaced]
 
+# Reach of each type, for the next change in metal. Every tenth measured
+# cell is taken, and the figures bear no limit.
+set type_points {}
+dict for {inst group} $spares {
+  dict lappend type_points [[$inst getMaster] getName] [centre $inst]
+}
+set type_worst {}
+set index 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in $skipped_types || [dict exists $spares $inst]
+      || [$inst getPlacementStatus] eq "NONE" || [incr index] % 10} {
+    continue
+  }
+  lassign [centre $inst] x y
+  dict for {type points} $type_points {
+    set nearest ""
+    foreach point $points {
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {![dict exists $type_worst $type] || $nearest > [dict get $type_worst $type]} {
+      dict set type_worst $type $nearest
+    }
+  }
+}
+puts [format "%-20s %12s" cell "reach (um)"]
+foreach type [lsort [dict keys $type_worst]] {
+  puts [format "%-20s %12.1f" $type [um [dict get $type_worst $type]]]
+}
+puts ""
+
 # ----------------------------------------------------------------------------
 # Ties and open outputs
 # ----------------------------------------------------------------------------
@@ -363,6 +397,28 @@ dict for {inst group} $spares {
 }
 verdict "spare fixing" [lsort -dictionary $problems] \
   "$held of [dict size $spares] spares FIRM or FIXED and dont_touch"
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+set problems {}
+set joined 0
+dict for {inst group} $spares {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is on no $type net"
+    } else {
+      incr joined
+    }
+  }
+}
+verdict "spare supplies" [lsort -dictionary $problems] "$joined supply pins on their nets"
 
 puts "SPARE CHECK [expr {$failures ? "FAIL" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]

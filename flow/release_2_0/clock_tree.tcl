@@ -136,18 +136,20 @@ proc registers_below {net} {
   return $pins
 }
 
-# Shift mode on the placement estimates, at nominal delay as the clock tree
-# check takes it
+# Shift mode on the placement estimates. The derates stay, since they scale
+# every arrival alike.
 set_case_analysis 1 [get_ports test_mode]
 set_propagated_clock [all_clocks]
-unset_timing_derate
 
 set ring_names [dict create]
 foreach name [registers_below [[$::ring_mux findITerm X] getNet]] {
   dict set ring_names $name 1
 }
+# The SRAMs' own clock pins are sinks of the skew limit too, and the
+# earliest ones, but not their BIST clock pins
 set ring_pins  {}
-set video_pins {}
+set video_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ ?_CLK"]
+set srams [llength $video_pins]
 foreach pin [all_registers -clock clk_video -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
@@ -159,7 +161,7 @@ foreach pin [all_registers -clock clk_video -clock_pins] {
     lappend video_pins $pin
   }
 }
-puts "Ring feed: [llength $ring_pins] ring and [llength $video_pins] video registers"
+puts "Ring feed: [llength $ring_pins] ring registers, [expr {[llength $video_pins] - $srams}] video registers and $srams SRAM clock pins"
 
 # Latest and earliest arrival over pins at the slow corner, in ns
 proc arrival_range {pins} {
@@ -168,7 +170,7 @@ proc arrival_range {pins} {
 }
 
 # Every count from half the built chain to two more is tried, and the one
-# with the least skew over both groups of registers is kept
+# with the least skew over every sink is kept
 set best {}
 for {set count [expr {max(2, $built / 2)}]} {$count <= $built + 2} {incr count} {
   build_feed $count
@@ -176,7 +178,7 @@ for {set count [expr {max(2, $built / 2)}]} {$count <= $built + 2} {incr count} 
   lassign [arrival_range $video_pins] video_late video_early
   lassign [arrival_range $ring_pins] ring_late ring_early
   set skew [expr {max($video_late, $ring_late) - min($video_early, $ring_early)}]
-  puts [format "Ring feed: %2d buffers, ring %.3f to %.3f ns, video %.3f to %.3f ns, shift skew %.3f ns" \
+  puts [format "Ring feed: %2d buffers, ring %.3f to %.3f ns, video and SRAM %.3f to %.3f ns, shift skew %.3f ns" \
     $count $ring_early $ring_late $video_early $video_late $skew]
   if {![llength $best] || $skew < [lindex $best 1] - 0.001} {
     set best [list $count $skew]
@@ -190,19 +192,24 @@ unset_case_analysis [get_ports test_mode]
 unset_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Unloaded clock buffers
+# Unloaded buffers
 # ----------------------------------------------------------------------------
 
+# Every buffer, inverter and clock gate but the spares must drive a pin or a
+# port, the clock trees' cells among them
 set unloaded {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(clock_|clk_video_leaf)} [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] ||
+      ![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
     continue
   }
   set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2} {
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     lappend unloaded [$inst getName]
   }
 }
 if {[llength $unloaded]} {
-  error "clock buffers without a load: $unloaded"
+  error "buffers without a load: $unloaded"
 }
+puts "Clock tree: every buffer, inverter and gate drives a load"
