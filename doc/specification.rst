@@ -925,7 +925,10 @@ cell on it, and the ECO finds every output already buffered and adds none. Scan 
 ``scan_out`` buffers to the chains in place of their tie cells. The data ports take
 ``sg13g2_buf_4``, the cell that the port budgets assume outside the block, and the clock ports take
 ``sg13g2_buf_16``, the trunk cell of section 12.5. The clock trees start at these buffers'
-outputs. A buffer is named ``port_buffer_`` followed by its port's name without brackets.
+outputs, and the ``clk_video`` buffer stands ahead of the trunk's first buffer, so it adds its own
+delay (about 0.1 ns at the slow corner) to the insertion of every sink. The chip balances its tree
+against the block's insertion as the hand-off Liberty models give it (integration notes). A buffer
+is named ``port_buffer_`` followed by its port's name without brackets.
 
 The project's port buffer check (section 15.2) holds every signal port of the final database to one
 fixed buffer within 50 um of its pin.
@@ -974,9 +977,20 @@ the grid and 18 added, 69 in all, with 23 of each kind: 368 cells of 4,757 um\ :
 of the 34,588 logic cells. The groups of the band lie about 300 um apart and those of the channels
 and pockets closer, where the macros leave less open row.
 
+The reach of 200 um holds for a group, not for each type. Because the kinds take turns, the nearest
+spare of a given type can be two grid pitches away, about 420 um for a type of the logic and drive
+kinds and about 550 um for the mux, the exclusive gates and the flip-flop on the placed database of
+release 2.0. A group of every type would hold 15 cells, about 1,000 in all, three times the cells
+that this plan allows for spares. A change that needs a far type uses the nearest group's cells in
+its place where the logic allows (a NAND2 with an inverter for an AND, say), or a longer wire.
+
+The sampling argument assumes that a cell lies within 15 um of a sample. A cell at the end of a
+stretch two rows away from a sampled row can lie 21 um from the nearest sample, so the 185 um
+bound does not by itself guarantee the 200 um, and the spare check measures every cell instead.
+
 The project's spare check (section 15.2) reads the final database and gives the count by type, the
-largest distance from a standard cell to the nearest group, and that no spare input floats and no
-spare output drives a net.
+largest distance from a standard cell to the nearest group, the reach of each type, and that no
+spare input floats, no spare output drives a net and every spare is on its supplies.
 
 13 Timing Budgets
 =================
@@ -1230,6 +1244,14 @@ Table 13 for what the command does not measure.
    Floorplan in CI             The placed design against this floorplan: utilization, keep-outs, pin
                                sides, macro orientation, chains, routing layers and the density of the
                                west group.
+
+   Port buffers (from 2.0)     Every signal port meets one buffer, fixed by the floorplan, within
+                               50 um of its pin (section 12.6).
+
+   Spare cells (from 2.0)      Every group holds one kind of Table 11, every standard cell lies within
+                               200 um of a group's centre, every spare input is on a tie cell of its
+                               own group, no spare output drives a net, and every spare is fixed,
+                               dont_touch and on its supplies (section 12.7).
    ==========================  ========================================================================
 
 15.3 Fault bench and mutant survivors
