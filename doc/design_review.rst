@@ -130,7 +130,10 @@ of run 15 led to the tenth change (C10), whose review gave the findings G1 to G3
 shift-mode skew of release 1.0 (G3) led to the eleventh change (C11), release 1.1, a metal-only
 ECO on release 1.0's database. Its review covered ordinary operation, shift and capture, and hold at
 the fast corner, on the change's trial on run 18's database, and gave the findings H1 to H5 of
-Table 6.
+Table 6. Release 2.0 (C12) places and routes the netlist again with spare cells and port buffers.
+Its review covered the spares and their ties in every mode, the port buffers against the port
+budgets, the pins against release 1.1 and the clock trees, on the placed and clock-tree databases
+of the first build, and gave the findings J1 to J11 of Table 7.
 
 .. table:: Table 3. Changes to the plan
 
@@ -219,6 +222,14 @@ Table 6.
          (G3), because their feed chain of 15          117 wide-rule clock nets, which release   or resized), GDS comparison (base
          sg13g2_buf_16 was set on run 15's tree.       1.0's ECO left at the default width, are  layers equal). Reviewed, findings H1
                                                        routed on the rule again.                 to H5.
+
+   C12   Release 1.1 holds no spare cell, its input    Release 2.0, a new place and route of the Run 21: sign-off with frozen pins,
+         port buffers lie where placement left them,   same netlist: one fixed buffer beside     pin order and outline against
+         the ECO added the scan_out buffers, one       every signal pin, 69 fixed spare groups   release 1.1, own spare, port
+         branch buffer drove nothing, and the shift    (368 cells) made at the floorplan, the    buffer, clock-tree and shift
+         feed was set by hand on another tree.         trees built from the port buffers with a  clock-tree checks. Reviewed,
+                                                       feed sized on the built tree, and no      findings J1 to J11.
+                                                       repair with sg13g2_buf_1.
    ====  ============================================  ========================================  ==================================
 
 .. table:: Table 4. Findings of the change review
@@ -323,4 +334,59 @@ Table 6.
          pins of two scan flops of block bank 7's                The nets are whole, and an open on them   own scan-shift simulation of the
          wrapper, not SRAM pins. An open on their                would show in LVS and in scan shift.      final netlist, run 19
          rerouted nets would float those resets.
+   ====  ============================================  ========  ========================================  ====================================
+
+.. table:: Table 7. Findings of the release 2.0 review
+
+   ====  ============================================  ========  ========================================  ====================================
+   ID    Failing case                                  Severity  Fix or reason for none                    Cover
+   ====  ============================================  ========  ========================================  ====================================
+   J1    The frozen check of release 2.0 named a view  Major     The view is written from release 1.1's    Sign-off frozen, run 21
+         of release 1.1's pins that was not yet in               final database by a committed script
+         the repository, so the check could not run.             and committed with it.
+
+   J2    The 368 spares had no supply connection       Major     The supply pins are joined before the     Spare check (supplies), which fails
+         (736 pins), because global_connect passes               spares are held. The spare check holds    on the first build and passes on
+         over dont_touch cells (ODB-0383).                       every spare supply pin to its net.        run 21; sign-off grid and LVS
+
+   J3    The kinds take turns, so the nearest spare    Minor     No change of the mix: a group of every    Spare check per-type reach, run 21
+         of one type lies up to about 550 um away,               type would take about 1,000 cells. The
+         though a group lies within 200 um.                      specification states the reach of each
+                                                                 type, and the spare check reports it.
+
+   J4    The feed was sized without the SRAM clock     Minor     The SRAM clock pins join the sinks of     Clock tree stage log of run 21 (12
+         pins, the earliest sinks of the skew limit,             the feed sizing.                          buffers); own shift clock-tree check
+         so it kept 13 buffers where 12 gave less
+         skew over every sink.
+
+   J5    The refitted clock estimate, checked on a     Minor     The feed is sized on the estimate, and    Own shift clock-tree check at every
+         routed release 1.0 build, still reads the               the routed skew is held by the own        corner, run 21
+         ring registers early and the video ones                 shift clock-tree check at every corner.
+         late, by up to 0.13 ns of shift skew.
+
+   J6    The clk_video port buffer adds about 0.12 ns  Minor     The insertion of release 2.0 is given     Liberty comparison in the integration
+         of insertion at the slow corner ahead of the            in its Liberty views and its difference   notes, run 21
+         trunk, which moves the insertion that the               from release 1.1 in the integration
+         chip balances against.                                  notes.
+
+   J7    The fixed buf_4 at m_out_tready drives 1.19   Minor     The inner net is open to repair, and the  Sign-off slack in func, run 21
+         mm of inner wire (0.28 pF), and the estimate            ECO repairs it on the extraction with
+         at the clock tree stage gave -0.048 ns on               0.30 ns of setup margin.
+         func.sdc.
+
+   J8    The unloaded-buffer check in the clock tree   Minor     Every buffer, inverter and clock gate     Clock tree stage log of run 21
+         hook covered 537 of 3,565 clock-tree cells.             but the spares must drive a load.
+
+   J9    The hook removed the SDC's derates to time    Minor     The derates stay, since they scale        Clock tree stage log of run 21
+         the feed and relied on a later step to read             every arrival alike.
+         them again.
+
+   J10   The floorplan check's utilization item no     Minor     The no_scan fault also takes the scan     check-floorplan-fault in CI
+         longer fails without the scan swap (52.1%               flops as plain in the chains, where the
+         against 54 +/- 2%).                                     check fails.
+
+   J11   The sampling step of 20 um can leave a cell   Minor     The spare check measures every cell on    Spare check (reach), run 21
+         21 um from a sample, more than the 15 um                the final database against 200 um.
+         kept, so the 185 um bound does not by itself
+         guarantee the 200 um reach.
    ====  ============================================  ========  ========================================  ====================================
