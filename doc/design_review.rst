@@ -341,11 +341,11 @@ of the first build, and gave the findings J1 to J11 of Table 7.
    ====  ============================================  ========  ========================================  ====================================
    ID    Failing case                                  Severity  Fix or reason for none                    Cover
    ====  ============================================  ========  ========================================  ====================================
-   J1    The frozen check of release 2.0 named a view  Major     The view is written from release 1.1's    Sign-off frozen, run 21
+   J1    The frozen check of release 2.0 named a view  Serious   The view is written from release 1.1's    Sign-off frozen, run 21
          of release 1.1's pins that was not yet in               final database by a committed script
          the repository, so the check could not run.             and committed with it.
 
-   J2    The 368 spares had no supply connection       Major     The supply pins are joined before the     Spare check (supplies), which fails
+   J2    The 368 spares had no supply connection       Serious   The supply pins are joined before the     Spare check (supplies), which fails
          (736 pins), because global_connect passes               spares are held. The spare check holds    on the first build and passes on
          over dont_touch cells (ODB-0383).                       every spare supply pin to its net.        run 21; sign-off grid and LVS
 
