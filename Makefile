@@ -93,6 +93,7 @@ release:
 clean:
 	rm -rf build/flow build/signoff build/checks build/handoff build/power build/ir \
 	  build/clock_tree build/clock_tree_shift build/clock_tree_shift_start build/gds_compare \
+	  build/clock_estimate build/clock_estimate_old \
 	  build/scan_shift build/reset_x build/bist_netlist
 
 # ----------------------------------------------------------------------------
@@ -107,6 +108,7 @@ ifeq ($(RELEASE),1.1)
 endif
 
 .PHONY: checks $(CHECKS) clock-tree-shift-start gds-compare gds-compare-fault power-ratio handoff handoff-views
+.PHONY: clock-estimate clock-estimate-old
 
 # Runs every check and lists each result in build/checks/summary.txt
 checks:
@@ -140,6 +142,24 @@ clock-tree-shift: $(RELEASE_STAGE)
 # registers arrive too late
 clock-tree-shift-start: finish
 	! SDC=constraints/shift.sdc OUT=build/clock_tree_shift_start scripts/clock_tree.sh $(FLOW_RESULTS)/6_final.odb
+
+# The clock tree stage's placement estimate of clk_video against the routed
+# and extracted tree of the release. Both databases are read as they stand,
+# so the flow is not run. The estimate takes release 2.0's clock wire
+# values, and clock-estimate-old must refuse release 1.x's.
+CLOCK_ESTIMATE_SETTINGS ?= flow/release_2_0/parasitics.tcl
+CLOCK_ESTIMATE_TREE     ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_ESTIMATE_ROUTED    = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef
+
+clock-estimate:
+	scripts/clock_estimate.sh $(CLOCK_ESTIMATE_SETTINGS) $(CLOCK_ESTIMATE_TREE) $(CLOCK_ESTIMATE_ROUTED)
+
+clock-estimate-old:
+	mkdir -p build/clock_estimate_old
+	! OUT=build/clock_estimate_old scripts/clock_estimate.sh flow/parasitics.tcl $(CLOCK_ESTIMATE_TREE) \
+	  $(CLOCK_ESTIMATE_ROUTED) > build/clock_estimate_old/verdict.txt
+	cat build/clock_estimate_old/verdict.txt
+	grep -h "^CLOCK ESTIMATE FAIL: slow latest arrival" build/clock_estimate_old/verdict.txt
 
 # Release 1.1 against release 1.0, layer by layer: no base layer may differ,
 # and only the ECO's layers may
