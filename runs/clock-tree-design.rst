@@ -351,4 +351,7 @@ sinks are window and vector select registers in the west of the band, at
 tile bank 1. No clock net drives more than eight loads. The routed tree reads
 0.34 ns faster than its global-route estimate at the slow corner. The cause
 was not traced, so the fitted clock wire values are pessimistic for this
-tree by about that much.
+tree by about that much. Release 2.0 takes clock wire values refitted on
+release 1.1's routed tree, with which the tree stage's estimate reads its
+latest and earliest register within 0.021 ns at the slow corner (Clock wire
+estimates for release 2.0, section 3).
