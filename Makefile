@@ -124,7 +124,7 @@ ifeq ($(RELEASE),1.1)
   CHECKS += clock-tree-shift-start gds-compare gds-compare-fault
 endif
 ifeq ($(RELEASE),2.0)
-  CHECKS += port-buffers port-buffers-fault spare-check spare-check-fault clock-estimate
+  CHECKS += port-buffers port-buffers-fault spare-check spare-check-fault clock-estimate clock-estimate-old
   CLOCK_ESTIMATE_TREE = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/release_2_0/4_cts.odb
 endif
 
