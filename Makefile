@@ -197,7 +197,7 @@ handoff-views:
 	    > $(HANDOFF_DIR)/logs/handoff_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	done
 	grep -h "^PASS" $(HANDOFF_DIR)/logs/handoff_typ.log
-	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/topi_ovl.gds
+	$(PYTHON_EXE) scripts/gds_fixed_dates.py $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/topi_ovl.gds
 	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(HANDOFF_DIR)/
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \

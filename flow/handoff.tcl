@@ -248,10 +248,34 @@ if {$corner eq "typ"} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 adjust_rc -res_factor 1.0 -cc_factor $rc_scale -gndc_factor $rc_scale
-write_spef $out/topi_ovl_$corner.spef
+set spef $out/topi_ovl_$corner.spef
+write_spef $spef.dated
+
+# write_spef stamps the time of writing into *DATE, so the line is set to the
+# epoch, as the GDS dates are, and two hand-offs of one database are equal
+set written [open $spef.dated]
+set fixed   [open $spef w]
+fconfigure $written -translation binary
+fconfigure $fixed -translation binary
+set dated 0
+while {!$dated && [gets $written line] >= 0} {
+  if {[string match {\*DATE *} $line]} {
+    set line {*DATE "00:00:00 Thursday January 1, 1970"}
+    set dated 1
+  }
+  puts $fixed $line
+}
+fcopy $written $fixed
+close $written
+close $fixed
+file delete $spef.dated
+if {!$dated} {
+  puts "FAIL handoff: no *DATE line in $spef"
+  exit 1
+}
 
 # The timer sees the extraction only through a SPEF
-read_spef $out/topi_ovl_$corner.spef
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Timing model
