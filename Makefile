@@ -8,16 +8,19 @@ SIGNOFF_CORES  ?= 8
 
 # Release that sign-off, the checks and the hand-off views take. Release 1.0
 # is the flow's own final database, release 1.1 that database after the
-# metal-only ECO.
+# metal-only ECO. The scan chain order is the file that scan stitching wrote,
+# which release 1.1 shares, because its ECO changes no scan connection.
 RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0)
-  RELEASE_CONFIG  = signoff/topi_ovl.toml
-  RELEASE_VARIANT = base
-  RELEASE_STAGE   = finish
+  RELEASE_CONFIG      = signoff/topi_ovl.toml
+  RELEASE_VARIANT     = base
+  RELEASE_STAGE       = finish
+  RELEASE_SCAN_CHAINS = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/base/scan_chains.txt
 else ifeq ($(RELEASE),1.1)
-  RELEASE_CONFIG  = signoff/topi_ovl_1_1.toml
-  RELEASE_VARIANT = release_1_1
-  RELEASE_STAGE   = metal-finish
+  RELEASE_CONFIG      = signoff/topi_ovl_1_1.toml
+  RELEASE_VARIANT     = release_1_1
+  RELEASE_STAGE       = metal-finish
+  RELEASE_SCAN_CHAINS = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/base/scan_chains.txt
 else
   $(error RELEASE must be 1.0 or 1.1)
 endif
@@ -176,12 +179,13 @@ bist-netlist: $(RELEASE_STAGE)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty and SPEF at each corner, netlist and the constraints of
-# every mode of the release, in build/handoff. handoff-views writes them
-# from its final database as it stands, without running the flow.
+# GDS, LEF, Liberty and SPEF at each corner, netlist, scan chain order and
+# the constraints of every mode of the release, in build/handoff.
+# handoff-views writes them from its final database as it stands, without
+# running the flow.
 HANDOFF_DIR     = $(abspath build/handoff)
 HANDOFF_CORNERS = typ slow fast
-HANDOFF_VIEWS   = topi_ovl.gds topi_ovl.lef topi_ovl.v \
+HANDOFF_VIEWS   = topi_ovl.gds topi_ovl.lef topi_ovl.v topi_ovl_scan_chains.txt \
                   $(foreach corner,$(HANDOFF_CORNERS),topi_ovl_$(corner).lib topi_ovl_$(corner).spef) \
                   func.sdc shift.sdc bist.sdc
 
@@ -198,6 +202,7 @@ handoff-views:
 	done
 	grep -h "^PASS" $(HANDOFF_DIR)/logs/handoff_typ.log
 	$(PYTHON_EXE) scripts/gds_fixed_dates.py $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/topi_ovl.gds
+	cp $(RELEASE_SCAN_CHAINS) $(HANDOFF_DIR)/topi_ovl_scan_chains.txt
 	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(HANDOFF_DIR)/
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
