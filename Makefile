@@ -223,3 +223,30 @@ handoff-views-fault:
 	! CORNER=typ HANDOFF_DIR=$(HANDOFF_FAULT_DIR) sta -no_init -no_splash -threads $(FLOW_CORES) -exit \
 	  scripts/handoff_compare.tcl > $(HANDOFF_DIR)/logs/compare_fault.log 2>&1
 	grep -h "^FAIL handoff compare" $(HANDOFF_DIR)/logs/compare_fault.log
+
+# The pins of release 1.1, which release 2.0 keeps: a DEF without standard
+# cells for the frozen check, and the pins of the hand-off LEF. The LEF must
+# be the one that handoff-views wrote for the same release.
+PIN_REFERENCE   = signoff/topi_ovl_$(subst .,_,$(RELEASE))
+LEF_REFERENCE   = signoff/topi_ovl_1_1_lef_pins.txt
+PIN_COMPARE_DIR = build/pin_compare
+
+.PHONY: pin-references lef-compare lef-compare-fault
+pin-references:
+	grep -qx "Topi-OVL hand-off views, release $(RELEASE)" $(HANDOFF_DIR)/MANIFEST.txt || \
+	  { echo "pin-references: $(HANDOFF_DIR) holds no views of release $(RELEASE)"; exit 1; }
+	RELEASE=$(RELEASE) PIN_VIEW_SOURCE=$(FINAL_RESULTS)/6_final.odb PIN_VIEW_DEF=$(PIN_REFERENCE)_pins.def \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/pin_view.tcl
+	$(PYTHON_EXE) scripts/lef_compare.py --dump $(HANDOFF_DIR)/topi_ovl.lef $(PIN_REFERENCE)_lef_pins.txt \
+	  "the hand-off LEF of release $(RELEASE)"
+
+lef-compare:
+	$(PYTHON_EXE) scripts/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_DIR)/topi_ovl.lef
+
+# The comparison must refuse the hand-off LEF with one pin moved by a track
+lef-compare-fault:
+	mkdir -p $(PIN_COMPARE_DIR)
+	sed -f tests/cases/lef_moved_pin.sed $(HANDOFF_DIR)/topi_ovl.lef > $(PIN_COMPARE_DIR)/moved_pin.lef
+	! $(PYTHON_EXE) scripts/lef_compare.py $(LEF_REFERENCE) $(PIN_COMPARE_DIR)/moved_pin.lef > $(PIN_COMPARE_DIR)/moved_pin.log
+	grep -q "^  s_prev_tdata\[0\]: " $(PIN_COMPARE_DIR)/moved_pin.log
+	cat $(PIN_COMPARE_DIR)/moved_pin.log
