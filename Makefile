@@ -255,17 +255,22 @@ spare-check-fault: $(RELEASE_STAGE)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty and SPEF at each corner, netlist and the constraints of
-# every mode of the release, in build/handoff. handoff-views writes them
-# from its final database as it stands, without running the flow.
+# GDS, LEF, Liberty and SPEF at each corner, netlist, scan chain order and
+# the constraints of every mode of the release, in build/handoff.
+# handoff-views writes them from its final database as it stands, without
+# running the flow.
 HANDOFF_DIR     = $(abspath build/handoff)
 HANDOFF_CORNERS = typ slow fast
-HANDOFF_VIEWS   = topi_ovl.gds topi_ovl.lef topi_ovl.v \
+HANDOFF_VIEWS   = topi_ovl.gds topi_ovl.lef topi_ovl.v topi_ovl_scan_chains.txt \
                   $(foreach corner,$(HANDOFF_CORNERS),topi_ovl_$(corner).lib topi_ovl_$(corner).spef) \
                   func.sdc shift.sdc bist.sdc
 
+# Release 2.0's LEF must keep release 1.1's pins
 handoff: $(RELEASE_STAGE)
 	$(MAKE) handoff-views
+ifeq ($(RELEASE),2.0)
+	$(MAKE) --no-print-directory lef-compare lef-compare-fault
+endif
 
 handoff-views:
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -276,7 +281,8 @@ handoff-views:
 	    > $(HANDOFF_DIR)/logs/handoff_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	done
 	grep -h "^PASS" $(HANDOFF_DIR)/logs/handoff_typ.log
-	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/topi_ovl.gds
+	$(PYTHON_EXE) scripts/gds_fixed_dates.py $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/topi_ovl.gds
+	cp $(SCAN_CHAIN_FILE) $(HANDOFF_DIR)/topi_ovl_scan_chains.txt
 	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(HANDOFF_DIR)/
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
@@ -297,3 +303,30 @@ handoff-views-fault:
 	! CORNER=typ HANDOFF_DIR=$(HANDOFF_FAULT_DIR) sta -no_init -no_splash -threads $(FLOW_CORES) -exit \
 	  scripts/handoff_compare.tcl > $(HANDOFF_DIR)/logs/compare_fault.log 2>&1
 	grep -h "^FAIL handoff compare" $(HANDOFF_DIR)/logs/compare_fault.log
+
+# The pins of release 1.1, which release 2.0 keeps: a DEF without standard
+# cells for the frozen check, and the pins of the hand-off LEF. The LEF must
+# be the one that handoff-views wrote for the same release.
+PIN_REFERENCE   = signoff/topi_ovl_$(subst .,_,$(RELEASE))
+LEF_REFERENCE   = signoff/topi_ovl_1_1_lef_pins.txt
+PIN_COMPARE_DIR = build/pin_compare
+
+.PHONY: pin-references lef-compare lef-compare-fault
+pin-references:
+	grep -qx "Topi-OVL hand-off views, release $(RELEASE)" $(HANDOFF_DIR)/MANIFEST.txt || \
+	  { echo "pin-references: $(HANDOFF_DIR) holds no views of release $(RELEASE)"; exit 1; }
+	RELEASE=$(RELEASE) PIN_VIEW_SOURCE=$(FINAL_RESULTS)/6_final.odb PIN_VIEW_DEF=$(PIN_REFERENCE)_pins.def \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/pin_view.tcl
+	$(PYTHON_EXE) scripts/lef_compare.py --dump $(HANDOFF_DIR)/topi_ovl.lef $(PIN_REFERENCE)_lef_pins.txt \
+	  "the hand-off LEF of release $(RELEASE)"
+
+lef-compare:
+	$(PYTHON_EXE) scripts/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_DIR)/topi_ovl.lef
+
+# The comparison must refuse the hand-off LEF with one pin moved by a track
+lef-compare-fault:
+	mkdir -p $(PIN_COMPARE_DIR)
+	sed -f tests/cases/lef_moved_pin.sed $(HANDOFF_DIR)/topi_ovl.lef > $(PIN_COMPARE_DIR)/moved_pin.lef
+	! $(PYTHON_EXE) scripts/lef_compare.py $(LEF_REFERENCE) $(PIN_COMPARE_DIR)/moved_pin.lef > $(PIN_COMPARE_DIR)/moved_pin.log
+	grep -q "^  s_prev_tdata\[0\]: " $(PIN_COMPARE_DIR)/moved_pin.log
+	cat $(PIN_COMPARE_DIR)/moved_pin.log
