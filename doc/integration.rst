@@ -285,12 +285,13 @@ shift check of run 19 found them, are given in Table 6.
 
 The chains are stitched by location after placement, so their order changes from run to run. The
 order of each run is written beside its final netlist, one flop a line with its chain number, from
-``scan_in`` to ``scan_out``.
+``scan_in`` to ``scan_out``, and is handed off as ``topi_ovl_scan_chains.txt`` (section 9.1).
 
 Release 1.1 keeps the chain order of release 1.0, because its ECO changes no scan connection. Its
 final netlist differs from that of release 1.0 only in the nets of the ring clock's chain and in
 the four tie nets that now also hold the inputs of the buffers left out. Release 1.1 has no order
-file of its own, and the one written beside release 1.0's final netlist applies. Run 19 shifted
+file of its own, and the one written beside release 1.0's final netlist applies and is handed off
+with it. Run 19 shifted
 through every chain of release 1.1's netlist with that order and found no wrong bit in 51,968
 order checks, in the capture of 6,496 flops or in the unload of 6,496 bits.
 
@@ -343,8 +344,8 @@ the kit's fast SRAM view is characterized at -55 C where the standard cells are 
 The views are written by ``make handoff`` from the final database into ``build/handoff``.
 ``make handoff-views`` writes them from the database as it stands, without running the flow.
 ``MANIFEST.txt`` lists every view with its size, its SHA-256 and the commit that built it, and
-says whether the tree was clean. The SPEF checksums change on every build, because each SPEF
-carries the date it was written.
+says whether the tree was clean. Two hand-offs of one database give the same checksums
+(section 9.7).
 
 9.1 Views
 ---------
@@ -353,22 +354,23 @@ The views are listed in Table 9.
 
 .. table:: Table 9. Hand-off views
 
-   =======================  ==============================================================
-   File                     Content
-   =======================  ==============================================================
-   ``topi_ovl.gds``         Layout with the standard cells and SRAMs merged in
-   ``topi_ovl.lef``         Abstract with supply taps, signal pins and obstructions
-   ``topi_ovl.v``           Final netlist, antenna diodes included, fill cells left out
-   ``topi_ovl_slow.lib``    Timing model, slow corner (1.08 V, 125 C)
-   ``topi_ovl_typ.lib``     Timing model, typical corner (1.20 V, 25 C)
-   ``topi_ovl_fast.lib``    Timing model, fast corner (1.32 V, -40 C)
-   ``topi_ovl_slow.spef``   Parasitics for the slow corner (maximum capacitance)
-   ``topi_ovl_typ.spef``    Parasitics for the typical corner (nominal)
-   ``topi_ovl_fast.spef``   Parasitics for the fast corner (minimum capacitance)
-   ``func.sdc``             Functional mode constraints
-   ``shift.sdc``            Scan shift constraints
-   ``bist.sdc``             Memory BIST constraints
-   =======================  ==============================================================
+   ==============================  ==============================================================
+   File                            Content
+   ==============================  ==============================================================
+   ``topi_ovl.gds``                Layout with the standard cells and SRAMs merged in
+   ``topi_ovl.lef``                Abstract with supply taps, signal pins and obstructions
+   ``topi_ovl.v``                  Final netlist, antenna diodes included, fill cells left out
+   ``topi_ovl_scan_chains.txt``    Scan chain order, one flop a line with its chain number
+   ``topi_ovl_slow.lib``           Timing model, slow corner (1.08 V, 125 C)
+   ``topi_ovl_typ.lib``            Timing model, typical corner (1.20 V, 25 C)
+   ``topi_ovl_fast.lib``           Timing model, fast corner (1.32 V, -40 C)
+   ``topi_ovl_slow.spef``          Parasitics for the slow corner (maximum capacitance)
+   ``topi_ovl_typ.spef``           Parasitics for the typical corner (nominal)
+   ``topi_ovl_fast.spef``          Parasitics for the fast corner (minimum capacitance)
+   ``func.sdc``                    Functional mode constraints
+   ``shift.sdc``                   Scan shift constraints
+   ``bist.sdc``                    Memory BIST constraints
+   ==============================  ==============================================================
 
 9.2 Abstract
 ------------
@@ -514,14 +516,47 @@ In run 19, the fast view read in place of the typical one failed every arc, by 0
 so the comparison refuses a wrong view. The latest insertion delay at the slow corner (2.26 ns
 without derates in run 19) is within the specification's 3.0 ns limit.
 
-9.7 Not checked
+9.7 Repeatability and Pin References
+------------------------------------
+
+Two hand-offs of one final database give the same bytes in every view. The GDS and SPEF writers
+stamp the time of writing into their files, so the hand-off sets the modification and access
+dates of the GDS library and of each structure (``scripts/gds_fixed_dates.py``) and the
+``*DATE`` line of each SPEF to 1970-01-01 00:00:00. No tool reads these dates for geometry or
+parasitics. In run 19h two hand-offs of release 1.1 gave equal files, and a GDS written a second
+time from the same database gave the same hand-off GDS. The flow's own GDS and SPEF keep their
+dates, and so does the manifest.
+
+Release 2.0 is placed and routed again within the pins and outline of release 1.1. Two
+references of release 1.1 are committed for it, both written by ``make pin-references`` from run
+19h's database and hand-off LEF:
+
+* ``signoff/topi_ovl_1_1_pins.def`` holds the die, the rows, the 11 SRAM macros, every pin with
+  its shapes and layers, and the VDD and VSS nets, without standard cells, signal wiring or grid
+  straps (``scripts/pin_view.tcl``). It is the start of a frozen check that keeps ports, pins,
+  pin_order and outline. On release 1.1's own database that check passed, and with one pin moved
+  by a track in the start it failed on that pin.
+* ``signoff/topi_ovl_1_1_lef_pins.txt`` lists the name, direction, use and every shape of each of
+  the 320 pins of the hand-off LEF, and its size. ``make lef-compare`` holds the hand-off LEF
+  against it and passed on release 1.1. ``make lef-compare-fault`` must fail on that LEF with one
+  pin moved, and it did.
+
+``scripts/liberty_arcs.py`` lists the setup, hold, clock-to-output and clock-tree arcs of two
+Liberty views port by port, with the worst value of each table and the difference. Note that a
+clock-to-output table runs up to 0.3 pF, so its worst value lies above the figure at 20 fF of
+Table 11 (4.433 ns against 3.225 ns on ``m_out_tdata[0]`` at the slow corner). Run on release
+1.1 against itself it gave 520 arcs at each corner and no difference.
+
+9.8 Not checked
 ---------------
 
 The slow model of run 15 has been read by OpenSTA in a one-cell netlist
 (``runs/handoff-views.rst``). The models of release 1.1 (run 19) have been compared with the timer
 only, as in Table 11, and no chip-level tool has read them. The GDS was not compared with the
 layout that sign-off checks, and the LEF was not tried with a router at the chip. The scan shift
-and BIST constraints are handed over without a timing model.
+and BIST constraints are handed over without a timing model. The GDS and SPEF with fixed dates
+have been read by KLayout and OpenSTA only, and the pin references have not yet been used on a
+database of release 2.0.
 
 10 Sign-off Status
 ==================

@@ -366,6 +366,7 @@ The following were not checked or stay weak:
   now leaves unloaded drivers out.
 * Two builds of the same commit (runs 19 and 19f) wrote GDS files that
   differ in their bytes, and two hand-offs of one database wrote SPEF files
-  that differ in theirs. Neither was traced.
+  that differ in theirs. Neither was traced here. Run 19h traced both to
+  the dates that the writers stamp (record "Hand-off repeat, release 1.1").
 * The lock check reads N/A in the clones used here, which lie outside the
   project's folder. ``signoff lock`` was run in the project's own checkout.

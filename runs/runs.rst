@@ -46,6 +46,7 @@ standard-cell area, macros aside.
    19    propagated   extracted   edcf42d, a0996b9's 1.0      sign-off       +0.265     0          +0.068  --        0      897,188     release-1.1.rst
    19r   propagated   extracted   run 19's database           release        +0.265     0          +0.068  --        0      897,188     release-1.1.rst
    19f   propagated   extracted   edcf42d, fresh clone        sign-off       +0.265     0          +0.068  --        0      897,188     release-1.1.rst
+   19h   propagated   extracted   4af6f3f, fresh 1.1 build    hand-off       --         --         --      --        --     --          handoff-repeat.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Slacks of runs 6 to 10 and 16 to 16d and 16f are the flow's own after
@@ -60,7 +61,9 @@ database, which has no global route of its own, so they have no overflow
 figure. Run 19t tried it on run 18's database, run 19a stopped after its
 own checks, run 19 is the signed-off run, and run 19f built the same commit
 from an empty build folder. Hold is the worst of every mode
-and corner.
+and corner. Run 19h wrote the hand-off views of a fresh build of release
+1.1 twice before and twice after they were made to repeat, and ran no
+sign-off.
 
 The hand-off views of run 15 were traced on its final database, without a
 new run of the flow (``handoff-views.rst``).

@@ -128,8 +128,11 @@ Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
 | `make layout-image` | the picture above, from the routed database |
 | `make state-fill` | bench runs with random memories after BIST and at the video reset (`scripts/state_fill.sh`) |
 | `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`; for release 1.1 also the shift clock tree on release 1.0, which must fail, and the GDS of both releases compared layer by layer, with a moved cell that must fail |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the constraints of every mode, in `build/handoff`, with a manifest and the Liberty views checked against the timer |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, scan chain order, SPEF at each corner and the constraints of every mode, in `build/handoff`, with a manifest and the Liberty views checked against the timer; two hand-offs of one database are equal byte for byte |
 | `make handoff-views` | the same views from the database as it stands, without running the flow |
+| `make pin-references` | after `make handoff-views`, the release's pin view for the frozen check (`signoff/topi_ovl_1_1_pins.def`) and the pins of its LEF (`signoff/topi_ovl_1_1_lef_pins.txt`) |
+| `make lef-compare` | the hand-off LEF's pins, shapes and size against those of release 1.1 |
+| `make lef-compare-fault` | the same comparison on the hand-off LEF with one pin moved, which must fail |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make signoff` | the level from RTL to GDS with every ECO, the sign-off command, `make checks` and `make handoff` |
 | `make release` | `signoff run --release` on the release's database and `make handoff`, after `make signoff` |
