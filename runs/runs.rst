@@ -47,6 +47,7 @@ standard-cell area, macros aside.
    19r   propagated   extracted   run 19's database           release        +0.265     0          +0.068  --        0      897,188     release-1.1.rst
    19f   propagated   extracted   edcf42d, fresh clone        sign-off       +0.265     0          +0.068  --        0      897,188     release-1.1.rst
    19c   propagated   both        4af6f3f, fresh build        metal finish   not run    not run    --      --        --     --          clock-wire-refit.rst
+   19h   propagated   extracted   4af6f3f, fresh 1.1 build    hand-off       --         --         --      --        --     --          handoff-repeat.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Slacks of runs 6 to 10 and 16 to 16d and 16f are the flow's own after
@@ -61,7 +62,9 @@ database, which has no global route of its own, so they have no overflow
 figure. Run 19t tried it on run 18's database, run 19a stopped after its
 own checks, run 19 is the signed-off run, and run 19f built the same commit
 from an empty build folder. Hold is the worst of every mode
-and corner.
+and corner. Run 19h wrote the hand-off views of a fresh build of release
+1.1 twice before and twice after they were made to repeat, and ran no
+sign-off.
 
 Run 19c built commit 4af6f3f from an empty build folder to release 1.1's
 final database, whose clock tree gave run 19's figures, and compared the
