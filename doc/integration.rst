@@ -13,18 +13,60 @@ own IEEE 1149.1 test access port, eight scan chains and a memory BIST engine. Th
 and registers are given in the Topi-OVL Specification and the Topi-OVL Interface.
 
 The block is one flat hard macro in IHP SG13G2 of 2,676.48 by 1,682.10 um. It uses Metal1 to
-Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 1.1, signed off in run 19 from
-a clean checkout of commit edcf42d (section 10). The RTL is that of commit f3e4051, as in release
-1.0.
+Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0, signed off in run 21 from
+a clean checkout of commit abf4c85 with an empty build folder (section 10). The RTL is that of
+commit f3e4051, as in releases 1.0 and 1.1.
 
-Release 1.1 is the final database of release 1.0 changed in metal and vias only. In shift the ring
-registers take ``clk_video`` through a chain of ``sg13g2_buf_16`` (``clock_ring_chain0`` to
-``clock_ring_chain14``). Release 1.1 takes ``clock_ring_chain3`` to ``clock_ring_chain6`` out of
-that chain with the bypass net ``clock_ring_chain2_bypass`` and ties their inputs to existing tie
-cells. It also routes the 117 wide-rule clock nets, which the ECO of release 1.0 had left at the
-default width, on their rule again. No cell was added, removed, moved or resized. Release 1.0 and
-run 18, which signed it off, remain described in the record of release 1.0
-(``runs/release-1.0.rst``).
+Release 2.0 is the same netlist placed and routed again. Its pins, their shapes, layers and order
+and its outline are those of release 1.1, and the sign-off command's frozen check holds them to
+release 1.1's pin view, so the block drops into the same place in the chip. What changes for the
+chip is listed in section 1.1. Releases 1.0 and 1.1 remain described in their records
+(``runs/release-1.0.rst`` and ``runs/release-1.1.rst``).
+
+1.1 Changes from release 1.1
+----------------------------
+
+Release 2.0 adds 368 spare cells in 69 fixed groups for later changes in metal (Topi-OVL
+Specification, section 12.7), and one fixed buffer beside every signal pin (section 12.6). Every
+data input drives one ``sg13g2_buf_4`` and every data output, ``scan_out`` included, is driven by
+one, so the load and drive that the chip sees at every data pin are those of one
+``sg13g2_buf_4``. The clock pins meet one ``sg13g2_buf_16``. The chip's view of the block changes
+in its timing alone:
+
+Table 1 compares the Liberty views of the two releases, as ``scripts/liberty_arcs.py`` lists
+them, grouped by interface. Each figure is the range over the group's ports of the worst value of
+each table (rise and fall), and the difference is that of release 2.0 less release 1.1, port by
+port. Release 1.1's views are those of run 21b and release 2.0's those of run 21's database.
+
+.. table:: Table 1. Liberty arcs, release 2.0 against release 1.1, slow corner (ns)
+
+   =======================  ===============  ================  ================  =================
+   Ports                    Arc              Release 1.1       Release 2.0       Difference
+   =======================  ===============  ================  ================  =================
+   clk_video                earliest tree    1.903 to 1.907    1.951 to 1.958    +0.044 to +0.055
+   clk_video                latest tree      2.202 to 2.257    2.456 to 2.490    +0.233 to +0.254
+   clk_ring                 earliest tree    0.788 to 0.811    0.830 to 0.875    +0.042 to +0.064
+   tck                      latest tree      0.965 to 1.073    0.834 to 0.898    -0.176 to -0.131
+   Fetch inputs (126)       setup            -1.089 to -0.658  -1.132 to -0.755  -0.406 to +0.125
+   Fetch inputs             hold             1.041 to 1.332    1.129 to 1.579    -0.049 to +0.493
+   Background inputs (63)   setup            -1.040 to -0.570  -1.152 to -0.837  -0.582 to +0.133
+   m_out_tready             setup            0.567 to 0.605    0.278 to 0.379    -0.327 to -0.188
+   Stream outputs (63)      clock-to-output  3.812 to 4.756    3.933 to 5.023    -0.404 to +0.596
+   Ready outputs (3)        clock-to-output  3.755 to 4.163    3.828 to 4.273    -0.005 to +0.245
+   Ring inputs (17)         setup            0.706 to 1.570    0.478 to 1.380    -0.683 to -0.006
+   Ring outputs (17)        clock-to-output  2.943 to 3.451    2.590 to 3.534    -0.461 to +0.162
+   scan_out (8)             clock-to-output  3.980 to 5.394    4.302 to 5.039    -0.802 to +0.661
+   TAP inputs (2)           setup            0.497 to 0.706    0.326 to 0.672    -0.237 to +0.045
+   =======================  ===============  ================  ================  =================
+
+The ``clk_video`` tree of release 2.0 starts behind the port buffer, and its latest sink arrives
+about 0.24 ns later than in release 1.1 at the slow corner (0.12 ns at the fast corner). The
+motion interpolator, which shares the tree, must be balanced against release 2.0's figures. The
+per-port differences follow from the new placement of each port's logic behind its fixed buffer.
+At the fast corner ``m_out_tready`` has a setup of -0.061 to -0.044 ns against +0.063 ns in
+release 1.1, and the fetch and ring inputs need up to 0.19 and 0.32 ns more hold. Every budget of
+the specification is still met in every mode at every corner inside the block (section 10). The
+full listings at each corner are made by running the script on the two releases' views.
 
 Each table of measured figures names the release and the run that they come from. Figures that
 release 1.1 does not change are left with run 18 where the text says so.
@@ -36,12 +78,12 @@ release 1.1 does not change are left with run 18 where the text says so.
 --------------
 
 Every input goes straight to a register and every output comes straight from one. The budgets of
-each interface are given in Table 1. They are the external delays of the constraints, measured
+each interface are given in Table 2. They are the external delays of the constraints, measured
 from the mean arrival of the clock at the block's own registers. The chip must therefore deliver
 the clock to the neighbouring blocks' registers at this block's mean insertion delay (section 3)
 for the budgets to hold. Minimum delays are 0, so no port takes credit for hold.
 
-.. table:: Table 1. Port budgets
+.. table:: Table 2. Port budgets
 
    ============================================  ==========  =====  ========  ========  ==========
    Ports                                         Clock       Edge   Input     Output    Modes
@@ -70,9 +112,9 @@ is safe because ``scan_en`` is 0 there and no scan input reaches a register's da
 2.2 Electrical assumptions
 --------------------------
 
-The constraints and the Liberty views assume the conditions in Table 2 at every port.
+The constraints and the Liberty views assume the conditions in Table 3 at every port.
 
-.. table:: Table 2. Port conditions
+.. table:: Table 3. Port conditions
 
    ====================  ====================================================
    Item                  Assumption
@@ -97,19 +139,19 @@ registers, SRAM clock pins included. ``clk_ring`` and ``tck`` are asynchronous t
 
 The motion interpolator is on the same tree and must match this block's insertion delay. The
 specification's limits are 3.0 ns of insertion delay and 0.6 ns of skew over all ``clk_video``
-sinks. The measured values in Table 3 are from the routed and extracted database. Runs 11 to 15
+sinks. The measured values in Table 4 are from the routed and extracted database. Runs 11 to 15
 missed the limits. From run 18 on, the tree is that of the specification, section 12.5, built by
 region down to the gates, and it meets both limits in func at every corner in both releases.
 
 In shift ``clk_video`` also clocks the 182 ring registers, through the block's clock mux and the
 chain of ``sg13g2_buf_16`` that feeds it. In release 1.0 they arrived late, and the skew over the
 scanned registers missed the limit at the slow corner. Release 1.1 leaves four buffers out of the
-chain and meets both limits in shift at every corner. The rows of runs 18 and 19 in Table 3 come
+chain and meets both limits in shift at every corner. The rows of runs 18 and 19 in Table 4 come
 from the project's clock-tree check, with the platform's extraction rules. The shift rows of
 release 1.0 were measured in run 19 on release 1.0's final database, the start of the ECO. That
-check must fail, and it did. For shift, Table 3 also gives the range of the ring registers' arrivals.
+check must fail, and it did. For shift, Table 4 also gives the range of the ring registers' arrivals.
 
-.. table:: Table 3. clk_video insertion delay and skew (ns)
+.. table:: Table 4. clk_video insertion delay and skew (ns)
 
    ======  ========  ========  ========  ========  ===============  ======================================
    Run     Corner    Mean      Latest    Skew      Ring registers   Note
@@ -155,9 +197,9 @@ inside the block. Each rail is fed only at five TopMetal1 pads of 10 by 10 um at
 three on the north edge and two on the south edge, each on the end of one of the block's TopMetal1
 straps. The chip connects its TopMetal2 grid to these pads, and nothing of the block is on
 TopMetal2. The pads and their currents in the virus run of release 1.1 (run 19) are given in
-Table 4.
+Table 5.
 
-.. table:: Table 4. Supply taps, release 1.1 (run 19), virus run at the typical corner
+.. table:: Table 5. Supply taps, release 1.1 (run 19), virus run at the typical corner
 
    ====  ======  =========  =========  ==========  =====
    Rail  Edge    x (um)     y (um)     Current     Share
@@ -182,12 +224,12 @@ and the chip's grid and its TopMetal2 vias must be sized for that.
 
 The specification's limit for static IR drop is 24 mV on each rail at 1.25 times the virus power.
 It covers the block's grid from the TopMetal1 pads down, and the drop in the chip's grid adds to
-it. The drops of release 1.1 (run 19) are given in Table 5. They are solved at each run's own
+it. The drops of release 1.1 (run 19) are given in Table 6. They are solved at each run's own
 power with the pads held at the supply, and scaled by 1.25. The worst points are those of run 18,
 and no drop differs from run 18's by more than 0.08 mV (0.11 mV at 1.25 times). The IR-map script
 draws the maps into ``build/ir``, and the run records keep those of run 19 (``runs/ir``).
 
-.. table:: Table 5. Static IR drop, release 1.1 (run 19), typical corner
+.. table:: Table 6. Static IR drop, release 1.1 (run 19), typical corner
 
    ========  ====  =========  ========  ============  ===================
    Run       Rail  Power      Drop      Drop x1.25    Worst point (um)
@@ -248,7 +290,7 @@ The sequence is:
    requests the run.
 #. Load instruction 4'b1001 (MBIST_STATUS) and poll its 14-bit data register until done (bit 1) is
    1 and busy (bit 0) is 0.
-#. Read the fail bits 13:3, one per memory in the order of Table 7. Aborted (bit 2) is 1 when a
+#. Read the fail bits 13:3, one per memory in the order of Table 8. Aborted (bit 2) is 1 when a
    video reset met the request.
 
 The run waits for the current frame to complete and holds off the next frame until it ends. It
@@ -266,9 +308,9 @@ shift mode ``test_mode`` is 1 and ``clk_video`` runs at 40 ns. It then clocks th
 too, through the block's clock mux, so ``clk_ring`` is not needed. ``scan_en`` selects the scan
 input of every flop and opens every clock gate. The reset ports drive the registers directly in
 test mode and must be held high during shift and capture. The chains of release 1.1, as the scan
-shift check of run 19 found them, are given in Table 6.
+shift check of run 19 found them, are given in Table 7.
 
-.. table:: Table 6. Scan chains, release 1.1 (run 19)
+.. table:: Table 7. Scan chains, release 1.1 (run 19)
 
    =======  ===============  ================  ===========
    Chain    Input            Output            Flops
@@ -303,11 +345,11 @@ each chain and may be left unconnected.
 8 Memories
 ==========
 
-The block contains eleven SRAM macros of the kit, listed in Table 7. The kit has no single-port
+The block contains eleven SRAM macros of the kit, listed in Table 8. The kit has no single-port
 512x48 macro, so each block-state bank is a 512x64 macro with its upper 16 columns unused
 (Topi-OVL Specification, section 9.2).
 
-.. table:: Table 7. Memories
+.. table:: Table 8. Memories
 
    =====  =================================================  ===============================  ===========
    Fail   Instance                                           Macro                            Columns
@@ -317,9 +359,9 @@ The block contains eleven SRAM macros of the kit, listed in Table 7. The kit has
    10     ``u_block_state.u_accum_sram.u_macro``             RM_IHPSG13_2P_512x32_c2_bm_bist  31:0
    =====  =================================================  ===============================  ===========
 
-The pins are tied as the datasheet recommends and as Table 8 lists.
+The pins are tied as the datasheet recommends and as Table 9 lists.
 
-.. table:: Table 8. SRAM pin settings
+.. table:: Table 9. SRAM pin settings
 
    ==================  ============================================================
    Pins                Setting
@@ -350,9 +392,9 @@ says whether the tree was clean. Two hand-offs of one database give the same che
 9.1 Views
 ---------
 
-The views are listed in Table 9.
+The views are listed in Table 10.
 
-.. table:: Table 9. Hand-off views
+.. table:: Table 10. Hand-off views
 
    ==============================  ==============================================================
    File                            Content
@@ -382,9 +424,9 @@ TopMetal2.
 
 Each rail has five TopMetal1 pads of 10 by 10 um, three on the north edge and two on the south
 edge. Each pad sits on the strap of its own net that is nearest to its nominal point, so it may
-lie up to 50 um from that point. The pad centres are given in Table 10.
+lie up to 50 um from that point. The pad centres are given in Table 11.
 
-.. table:: Table 10. Supply pad centres along the edge (um)
+.. table:: Table 11. Supply pad centres along the edge (um)
 
    ======  ===================  ======================  ===================  ==================
    Rail    North 1/6 (446.1)    North 1/2 (1,338.2)     North 5/6 (2,230.4)  South 1/4, 3/4
@@ -416,11 +458,11 @@ The integrator should note three limits of the models.
 
 #. They contain no on-chip variation. The 5% derates of the block's constraints are left out
    when the model is written, so the arcs read up to 0.19 ns more optimistic than the block's
-   own sign-off timing at the slow corner (Table 11, column 5% OCV). The chip must apply its own
+   own sign-off timing at the slow corner (Table 12, column 5% OCV). The chip must apply its own
    margin to these arcs.
 #. Each output has one clock-to-output value, the latest. A hold check at the chip on a signal
    from the block is therefore optimistic by the spread between the earliest and the latest
-   path, up to 0.09 ns at the slow corner on ``m_out_tdata[0]`` (Table 12).
+   path, up to 0.09 ns at the slow corner on ``m_out_tdata[0]`` (Table 13).
 #. The clock must be propagated at the chip. With an ideal clock, OpenSTA takes the
    ``max_clock_tree_path`` off every clock-to-output arc. In run 18 ``m_out_tdata[0]`` then read
    0.972 ns instead of 3.207 ns at the slow corner. This was not measured again on release 1.1.
@@ -453,14 +495,14 @@ installed.
 The hand-off target compares each Liberty view with timing of the netlist, that corner's SPEF
 and the functional constraints in OpenSTA. Setup and hold are counted as the model counts them,
 from the clock edge at the clock port, and the target fails if any arc differs by more than
-20 ps. The figures in Table 11 come from the final database of release 1.1 in run 19, where the
+20 ps. The figures in Table 12 come from the final database of release 1.1 in run 19, where the
 views were written and compared. Its manifest names release 1.1 and commit edcf42d with a clean
 tree. Every arc is within 20 ps at the three corners. The timer column is without derates, as the
 model is written, and the column 5% OCV is with the 5% derates of the constraints. The model's
 clock-to-output rows are read at 20 fF, the load of the constraints, plus the output pin's
 capacitance.
 
-.. table:: Table 11. Liberty views against timing, release 1.1 (run 19) (ns)
+.. table:: Table 12. Liberty views against timing, release 1.1 (run 19) (ns)
 
    ==================================  =======  ========  ========  ======  ========  ========
    Arc                                 Corner   Liberty   Timer     Diff.   5% OCV    Result
@@ -497,9 +539,9 @@ capacitance.
    ``clk_video`` insertion, latest     fast      1.032     1.032     0.000   1.083    pass
    ==================================  =======  ========  ========  ======  ========  ========
 
-The earliest clock-to-output path, which the models do not hold, is given in Table 12.
+The earliest clock-to-output path, which the models do not hold, is given in Table 13.
 
-.. table:: Table 12. Earliest clock-to-output in the timer, release 1.1 (run 19) (ns)
+.. table:: Table 13. Earliest clock-to-output in the timer, release 1.1 (run 19) (ns)
 
    ====================  =======  ============  ============  ========
    Output                Corner   Earliest      Latest        5% OCV
@@ -544,7 +586,7 @@ references of release 1.1 are committed for it, both written by ``make pin-refer
 ``scripts/liberty_arcs.py`` lists the setup, hold, clock-to-output and clock-tree arcs of two
 Liberty views port by port, with the worst value of each table and the difference. Note that a
 clock-to-output table runs up to 0.3 pF, so its worst value lies above the figure at 20 fF of
-Table 11 (4.433 ns against 3.225 ns on ``m_out_tdata[0]`` at the slow corner). Run on release
+Table 12 (4.433 ns against 3.225 ns on ``m_out_tdata[0]`` at the slow corner). Run on release
 1.1 against itself it gave 520 arcs at each corner and no difference.
 
 9.8 Not checked
@@ -552,7 +594,7 @@ Table 11 (4.433 ns against 3.225 ns on ``m_out_tdata[0]`` at the slow corner). R
 
 The slow model of run 15 has been read by OpenSTA in a one-cell netlist
 (``runs/handoff-views.rst``). The models of release 1.1 (run 19) have been compared with the timer
-only, as in Table 11, and no chip-level tool has read them. The GDS was not compared with the
+only, as in Table 12, and no chip-level tool has read them. The GDS was not compared with the
 layout that sign-off checks, and the LEF was not tried with a router at the chip. The scan shift
 and BIST constraints are handed over without a timing model. The GDS and SPEF with fixed dates
 have been read by KLayout and OpenSTA only, and the pin references have not yet been used on a
@@ -572,9 +614,9 @@ Run 19 was ``make signoff`` from a clean checkout of commit edcf42d. It took 58 
 with status 0. The stage runner kept every stage of the flow, because no input had changed. The
 stages of release 1.0 came from a build of commit a0996b9 with identical inputs, and the two stages
 of the metal ECO from an earlier build in the same checkout. The checks of run 19 are given in
-Table 13.
+Table 14.
 
-.. table:: Table 13. Sign-off state, release 1.1 (run 19)
+.. table:: Table 14. Sign-off state, release 1.1 (run 19)
 
    ===================================  ========  ==========================================================
    Check                                State     Figure
@@ -610,9 +652,9 @@ run 18 had an SRAM data input of block bank 5. The port skew in shift fell from 
 0.181 ns, and the sign-off IR drop stayed at 6.50 mV.
 
 The project's own checks on the final netlist and database of release 1.1 in run 19 are given in
-Table 14.
+Table 15.
 
-.. table:: Table 14. Own checks, release 1.1 (run 19)
+.. table:: Table 15. Own checks, release 1.1 (run 19)
 
    ========================  ========  ========================================================================
    Check                     State     Figure
@@ -640,5 +682,5 @@ GDS files of both releases in run 19.
 
 The IR-map check takes the solver's rounded figure where it is higher than the worst cell pin. In
 run 19 that raises the workload's VDD figure to 13.00 mV and the virus run's VSS figure to
-10.79 mV at 1.25 times the power, above those of Table 5. The virus run's VDD figure equals that
-of Table 5.
+10.79 mV at 1.25 times the power, above those of Table 6. The virus run's VDD figure equals that
+of Table 6.

@@ -11,51 +11,54 @@ SG13G2 at 115 MHz with OpenROAD-flow-scripts.
 
 ![Routed design](runs/topi_ovl_routed.png)
 
-The picture shows the routed block of release 1.1 (run 19): the north and
+The picture shows the routed block of release 2.0 (run 21): the north and
 south SRAM strips, each with its edge row facing a channel and its inner row
 facing the band, the logic band between them with the search array at the
 west pins, and the clock entry at the south-east corner.
 
 ## Status
 
-Release 1.1 is signed off by run 19. It is release 1.0 changed in its metal
-and via layers only (`runs/release-1.1.rst`): four buffers of the ring
-registers' shift clock feed are left out by rewiring, their inputs are tied
-to existing tie cells, and the 117 wide-rule clock nets, which release 1.0's
-ECO had left at the default width, are routed on the rule again. No cell was
-added, removed, moved or resized, and every layer below Metal1 is unchanged.
-In shift the `clk_video` skew over every scanned register is now 0.396 ns at
-the slow corner (release 1.0: 0.784 ns), within the 0.6 ns of the
-specification, so nothing is left in `signoff/pending`.
+@@STATUS@@
 
-Run 19 ran `make signoff` at commit edcf42d, with a clean tree, in a clone
-whose build folder held release 1.0 as `make finish` had built it from
-commit a0996b9, and the two ECO stages as an earlier run at commit 9522e2a
-(run 19a, whose scan shift check could not find its chain order) had built them. Every stage
-was kept, since no stage's inputs differ between these commits. Run 19
-ended with `SIGNOFF PASS topi_ovl: 30 passed` and status 0 after 58
-minutes: setup and hold in every mode at every corner, clocks, electrical
-limits, routing, LVS, DRC, antennas, static IR drop and the frozen check
-against release 1.0 all pass, and so do the project's own checks, the shift
-clock tree among them, and the hand-off views with their manifest. A fresh
-clone of the same commit with an empty build folder repeated the whole level
-in one invocation (run 19f, 148 minutes on 8 threads, status 0, the same
-verdict and final netlists).
+Release 2.0 (`runs/release-2.0.rst`) places and routes the netlist of
+release 1.0 again with what a metal-only revision could not change. It
+keeps release 1.1's pins, their order and the outline, which sign-off holds
+to a committed view of release 1.1's pins (`signoff/topi_ovl_1_1_pins.def`,
+written by `scripts/pin_view.tcl`), and its hand-off LEF has release 1.1's
+pins, shapes and size (`scripts/lef_compare.py`). What changed from release
+1.1, and why:
 
-Release 1.1 was made in run 19's checkout with `make release`:
-`signoff run --release` ended with `SIGNOFF PASS topi_ovl: 30 passed`, the
-record included, and `make handoff` wrote every view with a manifest that
-names commit edcf42d with a clean tree.
+| Change | Reason |
+|---|---|
+| 69 fixed groups of spare cells (368 cells, 4,757 um2), made at the floorplan | release 1.1 held no spare, so a change of function after tape-out needed every layer again |
+| One fixed buffer beside every signal pin, made at the floorplan | input buffers stood where placement left them, and the ECO added the `scan_out` buffers after scan stitching |
+| The ring mux's shift input taken off the video tree before it is built | release 1.1's `clock_branch_275` drove nothing |
+| The ring shift feed sized by the flow on the tree just built (12 buffers) | release 1.1's feed had been set on another run's tree and shortened by hand |
+| Clock-net estimates fitted again on release 1.1's extraction | the clock tree stage's estimate read the routed tree 0.535 ns late (run 19c) |
+| `sg13g2_buf_1` left out of repair, ECO margins of 0.30 ns setup and 0.10 ns hold | release 1.1's worst setup paths ran through `buf_1` fanout buffers driving 100 to 200 fF |
 
-Release 1.0 is run 18's final database (`runs/release-1.0.rst`) and is still
-built by `make finish` and signed off by `make signoff RELEASE=1.0`. The RTL
-is frozen at commit f3e4051 (specification, section 1). The design review
-holds the changes C1 to C11 and their findings. The die is 2,676.48 by
-1,682.10 um (4.502 mm2), with a core of 2,656.32 by 1,659.42 um from (10.08,
-11.34).
+Spares for the next change in metal are listed in Table 2 of
+`runs/release-2.0.rst` by cell and kind. Every group starts with an
+`sg13g2_tielo`, and groups of the state kind also an `sg13g2_tiehi`. An
+instance is named `spare_<group>_<position>_<cell>` and its group's tie nets
+`spare_<group>_low` and `spare_<group>_high`. Every standard cell lies
+within 200 um of a group's centre, but the nearest spare of one type can be
+up to about 550 um away (specification, section 12.7).
+
+@@RUNSUMMARY@@
+
+Release 1.1 (`runs/release-1.1.rst`), release 1.0 rewired in metal alone,
+is still built by `make metal-finish` and signed off by `make signoff
+RELEASE=1.1`, and release 1.0 (`runs/release-1.0.rst`) by `make finish` and
+`make signoff RELEASE=1.0`. Neither depends on a file of release 2.0, and
+at commit abf4c85 both kept every stage of a build made at 4af6f3f and
+signed off again (runs 21b and 21c). The RTL is frozen at commit f3e4051
+(specification, section 1). The design review holds the changes C1 to C12
+and their findings. The die is 2,676.48 by 1,682.10 um (4.502 mm2), with a
+core of 2,656.32 by 1,659.42 um from (10.08, 11.34).
 
 The following table gives the targets and the measured results of release
-1.1, from run 19's sign-off command at its default corners and modes unless
+2.0, from run 21's sign-off command at its default corners and modes unless
 a script is named. Earlier runs are listed with their commits in
 `runs/runs.rst`.
 
