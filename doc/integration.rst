@@ -172,7 +172,22 @@ check must fail, and it did. For shift, Table 4 also gives the range of the ring
    19      slow      2.105     2.264     0.396     1.954 to 2.264   release 1.1, shift
    19      typical   1.400     1.491     0.241     1.270 to 1.482
    19      fast      1.004     1.089     0.189     0.900 to 1.052
+   21      slow      2.167     2.427     0.513     --               release 2.0, func
+   21      typical   1.441     1.656     0.387     --
+   21      fast      1.034     1.220     0.308     --
+   21      slow      2.171     2.427     0.513     2.133 to 2.387   release 2.0, shift
+   21      typical   1.442     1.656     0.387     1.389 to 1.559
+   21      fast      1.035     1.220     0.308     0.988 to 1.106
    ======  ========  ========  ========  ========  ===============  ======================================
+
+Release 2.0 builds the same tree behind the ``clk_video`` port buffer, and sizes the ring
+registers' shift feed on it (12 buffers in run 21). Its ring registers arrive inside the range of
+the video registers at every corner, so its shift figures equal its func figures. Its skew is
+wider than release 1.1's, 0.513 ns at the slow corner, set by one leaf group of
+``u_config_sync.active_config`` registers (2.427 ns) against the clock pin of tile bank 1 (1.914
+ns), and its register mean is 2.168 ns. The SRAM clock pins of release 2.0 lead the register mean
+by -0.037 to 0.253 ns at the slow corner, so block banks 4 and 6 fall outside the planned 0.1 to
+0.3 ns lead. The rest of this section describes release 1.1.
 
 In func the ring registers are clocked by ``clk_ring`` and are not sinks of the tree. Release 1.1
 changes the func tree only through the 117 wide-rule clock nets, and its latest arrival is 23 to
@@ -196,60 +211,58 @@ The block has one supply (VDD, 1.2 V) and one ground (VSS). The SRAM array suppl
 inside the block. Each rail is fed only at five TopMetal1 pads of 10 by 10 um at the die edge,
 three on the north edge and two on the south edge, each on the end of one of the block's TopMetal1
 straps. The chip connects its TopMetal2 grid to these pads, and nothing of the block is on
-TopMetal2. The pads and their currents in the virus run of release 1.1 (run 19) are given in
+TopMetal2. The pads and their currents in the virus run of release 2.0 (run 21) are given in
 Table 5.
 
-.. table:: Table 5. Supply taps, release 1.1 (run 19), virus run at the typical corner
+.. table:: Table 5. Supply taps, release 2.0 (run 21), virus run at the typical corner
 
    ====  ======  =========  =========  ==========  =====
    Rail  Edge    x (um)     y (um)     Current     Share
    ====  ======  =========  =========  ==========  =====
-   VDD   north      480.08   1,677.10    17.21 mA  28.3%
-   VDD   north    1,380.08   1,677.10    13.42 mA  22.1%
-   VDD   north    2,280.08   1,677.10     8.36 mA  13.8%
-   VDD   south      680.08       5.00     9.27 mA  15.3%
-   VDD   south    1,980.08       5.00    12.51 mA  20.6%
-   VSS   north      430.08   1,677.10    17.42 mA  28.7%
-   VSS   north    1,330.08   1,677.10    14.05 mA  23.1%
-   VSS   north    2,230.08   1,677.10     7.50 mA  12.3%
-   VSS   south      630.08       5.00    10.77 mA  17.7%
-   VSS   south    2,030.08       5.00    11.03 mA  18.2%
+   VDD   north      480.08   1,677.10    17.38 mA  28.5%
+   VDD   north    1,380.08   1,677.10    13.35 mA  21.9%
+   VDD   north    2,280.08   1,677.10     8.56 mA  14.0%
+   VDD   south      680.08       5.00     9.23 mA  15.1%
+   VDD   south    1,980.08       5.00    12.53 mA  20.5%
+   VSS   north      430.08   1,677.10    17.62 mA  28.9%
+   VSS   north    1,330.08   1,677.10    13.91 mA  22.8%
+   VSS   north    2,230.08   1,677.10     7.70 mA  12.6%
+   VSS   south      630.08       5.00    10.73 mA  17.6%
+   VSS   south    2,030.08       5.00    11.09 mA  18.2%
    ====  ======  =========  =========  ==========  =====
 
 The coordinates are the centres of the pads, with the origin at the lower-left corner of the die.
-The five currents of each rail add up to 60.8 mA, the run's 72.93 mW over 1.2 V. Every tap current
-is within 0.03 mA of run 18's. The north-west tap carries the most, as it is nearest to the search
-array. At 1.25 times the virus power the north-west taps carry 21.5 mA (VDD) and 21.8 mA (VSS),
-and the chip's grid and its TopMetal2 vias must be sized for that.
+The five currents of each rail add up to 61.05 mA, the run's 73.26 mW over 1.2 V. Every tap
+current is within 0.5 mA of release 1.1's (run 19). The north-west tap carries the most, as it is
+nearest to the search array. At 1.25 times the virus power the north-west taps carry 21.7 mA (VDD)
+and 22.0 mA (VSS), and the chip's grid and its TopMetal2 vias must be sized for that.
 
 The specification's limit for static IR drop is 24 mV on each rail at 1.25 times the virus power.
 It covers the block's grid from the TopMetal1 pads down, and the drop in the chip's grid adds to
-it. The drops of release 1.1 (run 19) are given in Table 6. They are solved at each run's own
-power with the pads held at the supply, and scaled by 1.25. The worst points are those of run 18,
-and no drop differs from run 18's by more than 0.08 mV (0.11 mV at 1.25 times). The IR-map script
-draws the maps into ``build/ir``, and the run records keep those of run 19 (``runs/ir``).
+it. The drops of release 2.0 (run 21) are given in Table 6. They are solved at each run's own
+power with the pads held at the supply, and scaled by 1.25. The IR-map script draws the maps into
+``build/ir``, and the run records keep those of run 21 (``runs/ir``).
 
-.. table:: Table 6. Static IR drop, release 1.1 (run 19), typical corner
+.. table:: Table 6. Static IR drop, release 2.0 (run 21), typical corner
 
    ========  ====  =========  ========  ============  ===================
    Run       Rail  Power      Drop      Drop x1.25    Worst point (um)
    ========  ====  =========  ========  ============  ===================
-   virus     VDD   72.930 mW  10.93 mV  13.67 mV      (2,639.0, 15.1)
-   virus     VSS   72.930 mW  8.62 mV   10.78 mV      (310.6, 1,077.3)
-   workload  VDD   55.673 mW  10.37 mV  12.97 mV      (2,639.0, 15.1)
-   workload  VSS   55.673 mW  6.53 mV   8.16 mV       (310.6, 1,077.3)
-   BIST      VDD   55.495 mW  10.43 mV  13.04 mV      (2,639.0, 15.1)
-   BIST      VSS   55.495 mW  5.69 mV   7.11 mV       (697.9, 888.3)
+   virus     VDD   73.255 mW  10.27 mV  12.84 mV      (12.0, 786.7)
+   virus     VSS   73.255 mW  9.16 mV   11.45 mV      (674.6, 850.8)
+   workload  VDD   55.813 mW  8.50 mV   10.62 mV      (2,654.4, 15.1)
+   workload  VSS   55.813 mW  7.51 mV   9.39 mV       (674.6, 850.8)
+   BIST      VDD   55.624 mW  8.52 mV   10.65 mV      (2,654.4, 15.1)
+   BIST      VSS   55.624 mW  6.69 mV   8.36 mV       (672.5, 850.5)
    ========  ====  =========  ========  ============  ===================
 
-The worst VDD point is at the south-east corner, beside the first ``sg13g2_buf_16`` of the clock
-trunk and of the ring clock's chain, about 660 um from the nearest VDD tap. The trunk and the
-chain switch in every cycle of every run, which is why the VDD drop is almost the same in all three
-runs. In release 1.1 four buffers of the chain (``clock_ring_chain3`` to ``clock_ring_chain6``) no
-longer switch, because their inputs are tied and their outputs are open. The first three buffers
-and the last eight still switch, and the drop at the corner is 10.93 mV in the virus run against
-10.85 mV in run 18. The worst VSS point lies in the west of the band below the inner north row,
-among the search array's registers.
+In the virus run the worst VDD point is at the west edge, among the fixed input port buffers of
+the fetch streams (``port_buffer_s_next_tdata_42``), which toggle with full-scale noise on every
+input and stand in a column beside their pins, about 800 um from the nearest tap. In the other two
+runs it is at the south-east corner, beside the clock port buffer and the first buffers of the
+trunk and of the ring clock's feed, which switch in every cycle of every run. The worst VSS point
+lies in the west of the band, among the search array's cells. Release 1.1 had 13.67 mV (VDD) and
+10.78 mV (VSS) at 1.25 times the virus power.
 
 5 Resets
 ========
@@ -605,18 +618,19 @@ database of release 2.0.
 
 Sign-off covers three modes (func, shift and bist) at the slow corner (slow_1p08V_125C) for setup
 and hold, the fast corner (fast_1p32V_m40C) for hold and the typical corner (typ_1p20V_25C) for
-power and IR drop, with extracted parasitics and 5% derates. Release 1.1 has its own sign-off
-configuration, which adds the frozen check against the final database of release 1.0. Run 19 gave
-SIGNOFF PASS with 30 checks passed, the frozen check among them, and lock, rebuilt, levels and
-faults not applicable. Every own check of the project passed, so release 1.1 is signed off.
+power and IR drop, with extracted parasitics and 5% derates. Release 2.0 has its own sign-off
+configuration, which adds the frozen check against release 1.1's pin view. Release 1.1 stays
+signed off by run 19, and again by run 21b at commit abf4c85 (SIGNOFF PASS, 30 checks passed,
+every own check passing).
 
-Run 19 was ``make signoff`` from a clean checkout of commit edcf42d. It took 58 minutes and ended
-with status 0. The stage runner kept every stage of the flow, because no input had changed. The
-stages of release 1.0 came from a build of commit a0996b9 with identical inputs, and the two stages
-of the metal ECO from an earlier build in the same checkout. The checks of run 19 are given in
-Table 14.
+Release 2.0 is not signed off. Its release run, run 21r (``make signoff SIGNOFF_FLAGS=--release``
+at commit 126d2c9, on the database that run 21 built from an empty build folder at abf4c85), passed
+29 checks and failed ``parasitics``, whose extraction splits the routed tie net ``spare_51_low`` of
+spare group 51 in two, although the same command's routing check finds no open on it and LVS
+passes. The item stands in ``signoff/pending`` as a fault of the command. The checks of run 21r are
+given in Table 14.
 
-.. table:: Table 14. Sign-off state, release 1.1 (run 19)
+.. table:: Table 14. Sign-off state, release 2.0 (run 21r)
 
    ===================================  ========  ==========================================================
    Check                                State     Figure
@@ -625,62 +639,54 @@ Table 14.
    RTL next-state check                 pass
    Coverage, mutants                    pass      99.8% of lines, 27 of 30 and 17 of 20 mutants
    Clock-domain crossings               pass
-   Setup and hold                       pass      +0.265 ns setup, +0.068 ns hold, every mode and corner
-   Static IR drop (sign-off)            pass      6.50 mV (0.54%) on VDD at 71.25 mW
+   Setup and hold                       pass      +0.135 ns setup, +0.085 ns hold, every mode and corner
+   Static IR drop (sign-off)            pass      6.8 mV (0.57%) on VDD at 71.58 mW
    Antennas                             pass      no net over a rule
    DRC                                  pass      no marker of the kit's rules (density not checked)
    Routing, LVS                         pass      no open, short or rule marker, and the layout matches the
                                                   netlist
-   Parasitics                           pass      every loaded net extracted at the three corners
+   Parasitics                           fail      every loaded net extracted but ``spare_51_low``, which the
+                                                  extraction splits (tool row in ``signoff/pending``)
    Slew, capacitance, fanout            pass      no pin over its limit, every output behind a port buffer
-   Clock-pin slew, port skew            pass      76 ps clock-pin slew, port skew 0.164 ns in func and bist
-                                                  and 0.181 ns in shift
-   Frozen against release 1.0           pass      base layers, ports, pins, outline and TopVia1 to TopMetal2
-                                                  unchanged, cells_added 0, cells_removed 0,
-                                                  cells_resized 0, cells_moved 0, nets_rerouted 122
-   Figures against the record           pass      18 figures within their tolerance of run 18's record
-   Clock insertion and skew             pass      2.212 / 0.344 ns in func and 2.264 / 0.396 ns in shift
-                                                  at the slow corner
-   Virus to workload power ratio        pass      1.338 on the final netlist, at least 1.3
-   Timing models against the timer      pass      every arc within 20 ps at the three corners
+   Clock-pin slew, port skew            pass      69 ps clock-pin slew, port skew 0.143 ns in func and bist
+                                                  and 0.279 ns in shift
+   Frozen against release 1.1           pass      ports, pins, pin order and outline unchanged
+   Figures against the record           pass      the figures of run 21's record run, the same database
+   Clock insertion and skew             pass      2.427 / 0.513 ns in func and shift at the slow corner
+   Virus to workload power ratio        pass      1.341 on the final netlist, at least 1.3
+   Timing models against the timer      pass      every arc within 1 ps of the timer at the three corners
    ===================================  ========  ==========================================================
 
-The last three rows come from the project's own checks and the hand-off target. Against run 18,
-setup rose from +0.254 ns to +0.265 ns and hold from +0.056 ns to +0.068 ns. The worst hold path is
-now ``u_mbist.state[10]`` to ``u_mbist.alternating`` at the fast corner in func and shift, where
-run 18 had an SRAM data input of block bank 5. The port skew in shift fell from 0.514 ns to
-0.181 ns, and the sign-off IR drop stayed at 6.50 mV.
+The last three rows come from the project's own checks and the hand-off target. Against release
+1.1, setup fell from +0.265 ns to +0.135 ns and hold rose from +0.068 ns to +0.085 ns. The port
+skew in shift rose from 0.181 ns to 0.279 ns, set by the same ``u_config_sync`` leaf group as the
+tree's skew.
 
-The project's own checks on the final netlist and database of release 1.1 in run 19 are given in
+The project's own checks on the final netlist and database of release 2.0 in run 21r are given in
 Table 15.
 
-.. table:: Table 15. Own checks, release 1.1 (run 19)
+.. table:: Table 15. Own checks, release 2.0 (run 21r)
 
-   ========================  ========  ========================================================================
-   Check                     State     Figure
-   ========================  ========  ========================================================================
-   Scan shift and capture    pass      8 chains of 812 flops, no wrong bit in shift, capture or unload
-   BIST from the TAP         pass      a stuck bit and a bridge in each of the 11 memories, each reported alone
-   IR maps                   pass      13.67 mV at most at 1.25 times the power (virus, VDD)
-   Power ratio               pass      1.338 on standard cells, virus run of 46,660 cycles
-   Clock tree                pass      2.212 / 0.344 ns slow, 1.491 / 0.241 ns typical, 1.089 / 0.189 ns fast
-   Clock tree in shift       pass      2.264 / 0.396 ns slow, 1.491 / 0.241 ns typical, 1.089 / 0.189 ns fast
-   Shift tree, release 1.0   pass      fails as required, skew 0.784 ns over 0.6 ns at the slow corner
-   GDS against release 1.0   pass      every base layer equal, changes on Metal1 to Metal5 and Via1 to Via4
-   GDS with a moved cell     pass      fails as required, five base layers differ after one flip-flop is moved
-   Reset to known outputs    pass      no control output unknown after reset
-   Random memory state       pass      4 runs from random SRAM contents
-   Floorplan and scan        pass      13 of 13 items
-   ========================  ========  ========================================================================
+   ==========================  ========  ========================================================================
+   Check                       State     Figure
+   ==========================  ========  ========================================================================
+   Scan shift and capture      pass      8 chains of 812 flops, no wrong bit in shift, capture or unload
+   BIST from the TAP           pass      a stuck bit and a bridge in each of the 11 memories, each reported alone
+   IR maps                     pass      12.88 mV at most at 1.25 times the power (virus, VDD)
+   Power ratio                 pass      1.341 on standard cells, virus run of 46,660 cycles
+   Clock tree                  pass      2.427 / 0.513 ns slow, 1.656 / 0.387 ns typical, 1.220 / 0.308 ns fast
+   Clock tree in shift         pass      the same as in func, the ring registers inside the range
+   Port buffers                fail      one buffer within 15.5 um of each pin, but three output buffers are
+                                         no longer FIRM
+   Port buffers, moved         pass      fails as required with one buffer moved 100 um
+   Spare cells                 pass      368 in 69 groups, every cell within 196.5 um, ties and supplies whole
+   Spare cells, two faults     pass      fails as required with one input open and with one group removed
+   Clock estimate              fail      latest register -0.129 ns against the routed tree, over 0.1 ns
+   Clock estimate, old values  pass      fails as required, +0.394 ns with release 1.x's clock wire values
+   Reset to known outputs      pass      no control output unknown after reset
+   Random memory state         pass      4 runs from random SRAM contents
+   Floorplan and scan          pass      13 of 13 items
+   ==========================  ========  ========================================================================
 
-The clock-tree figures are the latest arrival and the skew. Four checks are new in release 1.1.
-In the order of the table they are ``clock-tree-shift``, ``clock-tree-shift-start``,
-``gds-compare`` and ``gds-compare-fault``. The second and the fourth pass only when the check inside them fails. The
-second runs the clock-tree check in shift on release 1.0, and the fourth compares release 1.0's GDS
-with a copy in which one ``sg13g2_sdfrbpq_1`` has been moved. The GDS comparison ran on the final
-GDS files of both releases in run 19.
-
-The IR-map check takes the solver's rounded figure where it is higher than the worst cell pin. In
-run 19 that raises the workload's VDD figure to 13.00 mV and the virus run's VSS figure to
-10.79 mV at 1.25 times the power, above those of Table 6. The virus run's VDD figure equals that
-of Table 6.
+The clock-tree figures are the latest arrival and the skew. The checks with a fault pass only when
+the check inside them fails.

@@ -912,7 +912,10 @@ before the tree is built, so that no branch is made for it. The hook then tries 
 the count with the least skew over the ring and video registers in shift at the slow corner, on the
 placement estimates of the clock tree stage. The clock-net values of these estimates were fitted
 again on the extraction of release 1.1, so that the estimate reads the routed tree within 0.1 ns.
-Finally the hook fails if any buffer of the three trees drives no load.
+Finally the hook fails if any buffer, inverter or clock gate but the spares drives no load. In run
+21 it kept 12 buffers of the 15 that ``flow/ring_clock.tcl`` lays out, and the routed tree met both
+limits in shift at every corner, with 0.513 ns of skew at the slow corner, where the ring
+registers arrive inside the video registers' range.
 
 12.6 Port buffers
 -----------------

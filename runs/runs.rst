@@ -48,6 +48,11 @@ standard-cell area, macros aside.
    19f   propagated   extracted   edcf42d, fresh clone        sign-off       +0.265     0          +0.068  --        0      897,188     release-1.1.rst
    19c   propagated   both        4af6f3f, fresh build        metal finish   not run    not run    --      --        --     --          clock-wire-refit.rst
    19h   propagated   extracted   4af6f3f, fresh 1.1 build    hand-off       --         --         --      --        --     --          handoff-repeat.rst
+   20    propagated   estimated   c94861c to 2956c97          route, part    --         --         --      0         --     --          release-2.0.rst
+   21    propagated   extracted   abf4c85, fresh clone        record         +0.135     0          +0.085  0         --     929,127     release-2.0.rst
+   21r   propagated   extracted   126d2c9, run 21's database  release        +0.135     0          +0.085  0         0      929,127     release-2.0.rst
+   21b   propagated   extracted   abf4c85, 4af6f3f's 1.1      sign-off       +0.265     0          +0.068  --        0      897,188     release-2.0.rst
+   21c   propagated   extracted   abf4c85, 4af6f3f's 1.0      sign-off       +0.254     0          +0.056  0         0      897,188     release-2.0.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Slacks of runs 6 to 10 and 16 to 16d and 16f are the flow's own after
@@ -70,6 +75,18 @@ Run 19c built commit 4af6f3f from an empty build folder to release 1.1's
 final database, whose clock tree gave run 19's figures, and compared the
 tree stage's clock estimate with that routed tree. Its Parasitics column
 names both, and sign-off was not run on it.
+
+Runs 20 to 21r are release 2.0. Run 20 built its first floorplans,
+placements and clock trees in the main build folder, and was stopped during
+routing once the faults it had shown were fixed. Run 21 built commit
+abf4c85 from an empty build folder through finishing. Its sign-off step was
+refused, because the command takes ``--record`` only in a run of its own,
+so the record was written by a run of the timing, power, routing,
+placement, size and bench checks on its database, which gives its figures
+here. Run 21r then ran ``make signoff SIGNOFF_FLAGS=--release`` in the same
+clone at commit 126d2c9, which adds the record and keeps every stage. Runs
+21b and 21c signed off releases 1.1 and 1.0 again at commit abf4c85, every
+stage kept from a build at 4af6f3f.
 
 The hand-off views of run 15 were traced on its final database, without a
 new run of the flow (``handoff-views.rst``).

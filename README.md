@@ -18,7 +18,22 @@ west pins, and the clock entry at the south-east corner.
 
 ## Status
 
-@@STATUS@@
+Release 2.0 is built but not signed off. Run 21 built it from an empty
+build folder at commit abf4c85, and its release run (run 21r, `make signoff
+SIGNOFF_FLAGS=--release` at commit 126d2c9, every stage kept) passed 29 of
+the sign-off command's checks, `frozen` against release 1.1's pins, pin
+order and outline among them, and failed one: the parasitics check's
+extraction splits the routed tie net of one spare group in two, although
+the command's own routing check and LVS pass on it. That item stands in
+`signoff/pending` as a fault of the command (`tool:`), with the spare
+check's ties standing in, so a sign-off run now ends with SIGNOFF OPEN and
+the release bars fail. Two own checks fail as well: three output port
+buffers lost their fixed status in the global route stage's repair (they
+stand where the floorplan put them), and the clock tree stage's estimate
+reads the routed tree's latest sink 0.129 ns early, past the 0.1 ns of its
+check. Setup is met everywhere but with +0.135 ns at the slow corner, short
+of release 1.1's +0.265 ns. Release 1.1 (run 19, and run 21b at abf4c85)
+remains the signed-off release.
 
 Release 2.0 (`runs/release-2.0.rst`) places and routes the netlist of
 release 1.0 again with what a metal-only revision could not change. It
@@ -45,7 +60,13 @@ instance is named `spare_<group>_<position>_<cell>` and its group's tie nets
 within 200 um of a group's centre, but the nearest spare of one type can be
 up to about 550 um away (specification, section 12.7).
 
-@@RUNSUMMARY@@
+Run 21 made `make signoff SIGNOFF_FLAGS="--record --release"` in a fresh
+clone of abf4c85 with an empty build folder. The flow built every stage in
+one invocation (about 85 minutes on 8 threads), but the command refused
+the sign-off step (`SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own`). The record was then written by a
+run of its own on run 21's database, committed as 126d2c9, and run 21r ran
+the release in the same clone at that commit with every stage kept.
 
 Release 1.1 (`runs/release-1.1.rst`), release 1.0 rewired in metal alone,
 is still built by `make metal-finish` and signed off by `make signoff
@@ -64,55 +85,64 @@ a script is named. Earlier runs are listed with their commits in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells (synthesis) | about 33,000 | 34,588 at SEARCH_SHIFTS 27 (run 1: 33,240) | run 19, sign-off size |
-| Frame time, 1080p projection | 1,100,000 cycles | 1,037,289 (61,469 cycles for 1920x64) | run 19, sign-off bench workload |
-| Background to output latency | 16 cycles | 8 cycles, fixed | run 19, sign-off bench workload and backpressure |
-| Utilization after scan swap | 54% | 54.1% | run 19, `make check-floorplan` |
-| Scan chains | 8, lengths within one | 8 of 812 flops | run 19, `make check-floorplan` |
-| Setup, func and bist, slow corner | 0 | +0.265 ns, met in every mode and corner (release 1.0: +0.254) | run 19, sign-off |
-| Hold, every mode and corner | 0 | +0.068 ns (release 1.0: +0.056) | run 19, sign-off |
-| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.212 / 0.344, typical 1.491 / 0.241, fast 1.089 / 0.189 ns (release 1.0: slow 2.189 / 0.338) | run 19, `scripts/clock_tree.sh` |
-| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns | slow 2.264 / 0.396, typical 1.491 / 0.241, fast 1.089 / 0.189 ns (release 1.0: slow 2.636 / 0.784, which the check refuses) | run 19, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
-| SRAM clock lead over the registers | 0.1 to 0.3 ns | 0.137 to 0.236 ns at the slow corner, 0.018 to 0.104 ns at the fast one | run 19, `scripts/clock_tree.sh` |
-| Clock-pin slew, typical corner | 150 ps | 75.5 ps | run 19, sign-off |
-| Metal-only change from release 1.0 | no cell added, removed, moved or resized | none, 122 nets rerouted; every layer below Metal1 equal in the GDS | run 19, sign-off frozen and `scripts/gds_compare.py` |
-| Static IR drop at virus power | 1.6% | 0.54% (6.50 mV on VDD) | run 19, sign-off |
-| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 13.67 / 13.00 / 13.04 mV, VSS 10.79 / 8.16 / 7.11 mV | run 19, `scripts/ir_maps.sh` |
-| Virus / workload standard-cell power | at least 1.3 | 1.338 on the final netlist (68.40 / 51.12 mW) | run 19, `scripts/power_ratio.sh` |
-| Virus length | under 50,000 cycles | 46,660 | run 19, `scripts/power_ratio.sh` |
-| BIST power | under the virus's | 55.49 mW against 72.93 mW | run 19, `scripts/power_ratio.sh` |
-| Coverage, lines / branches | 90% | 99.8% / 99.3% | run 19, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 (90%), 17 (85%) | run 19, sign-off |
-| Gate-level bench runs | all | 22 of 22 | run 19, sign-off gatesim |
-| RTL against the netlist, equivalence | pass | pass, pass | run 19, sign-off |
-| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 flops, every position, one capture edge and the unload without error | run 19, `scripts/scan_shift.sh` |
-| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 19, `scripts/reset_x.sh` |
-| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 19, `scripts/bist_netlist.sh` |
-| Random memories after BIST and reset | model matched | 4 of 4 runs | run 19, `scripts/state_fill.sh` |
-| Routing | clean | clean, no open or short | run 19, sign-off |
-| LVS | clean | clean | run 19, sign-off |
-| Antennas | clean | clean | run 19, sign-off |
-| Electrical limits | none over | none over at any corner | run 19, sign-off |
-| DRC | clean | clean, 0 markers (density not checked by the command) | run 19, sign-off |
-| Hand-off views against the timer | 20 ps | every arc within 0.5 ps at every corner, manifest of commit edcf42d with a clean tree | run 19, `make handoff` |
+| Logic cells (synthesis) | about 33,000 | 34,588 at SEARCH_SHIFTS 27 (run 1: 33,240) | run 21r, sign-off size |
+| Frame time, 1080p projection | 1,100,000 cycles | 1,037,289 (61,469 cycles for 1920x64) | run 21r, sign-off bench workload |
+| Background to output latency | 16 cycles | 8 cycles, fixed | run 21r, sign-off bench workload and backpressure |
+| Utilization after scan swap | 54% | 54.3%, 54.2% without the spares | run 21, `make check-floorplan` |
+| Scan chains | 8, lengths within one | 8 of 812 flops, no spare in a chain | run 21, `make check-floorplan` |
+| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 21r, sign-off frozen and `make lef-compare` |
+| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.135 ns in func and bist, met everywhere, aim missed (release 1.1: +0.265) | run 21r, sign-off |
+| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.085 ns, shift at the fast corner (release 1.1: +0.068) | run 21r, sign-off |
+| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.427 / 0.513, typical 1.656 / 0.387, fast 1.220 / 0.308 ns (release 1.1: slow 2.212 / 0.344) | run 21r, `scripts/clock_tree.sh` |
+| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.427 / 0.513, typical 1.656 / 0.387, fast 1.220 / 0.308 ns, ring registers inside the video range; aim missed by 13 ps | run 21r, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
+| Clock tree stage estimate against the routed tree | 0.1 ns | latest register -0.129 ns, earliest +0.067 ns at the slow corner (fails; release 1.x values: +0.535 ns on release 1.1) | run 21r, `scripts/clock_estimate.sh` |
+| SRAM clock lead over the registers | 0.1 to 0.3 ns | -0.037 to 0.253 ns at the slow corner, outside the plan at block banks 4 (0.024 ns) and 6 (-0.037 ns) | run 21r, `scripts/clock_tree.sh` |
+| Clock-pin slew, typical corner | 150 ps | 69.1 ps | run 21r, sign-off |
+| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.5 um; every input tied in its group, every output open | run 21r, `make spare-check` |
+| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most; three output buffers no longer FIRM (fails) | run 21r, `make port-buffers` |
+| Static IR drop at virus power | 1.6% | 0.57% (6.8 mV on VDD) | run 21r, sign-off |
+| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 12.84 / 10.62 / 10.65 mV, VSS 11.45 / 9.39 / 8.36 mV | run 21r, `scripts/ir_maps.sh` |
+| Virus / workload standard-cell power | at least 1.3 | 1.341 on the final netlist (68.73 / 51.26 mW) | run 21r, `scripts/power_ratio.sh` |
+| Virus length | under 50,000 cycles | 46,660 | run 21r, `scripts/power_ratio.sh` |
+| BIST power | under the virus's | 55.61 mW against 73.25 mW | run 21r, `scripts/power_ratio.sh` |
+| Coverage, lines / branches | 90% | 99.8% / 99.3% (the design's bench, at the release bars) | run 21r, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 (90%), 17 (85%) by the design's bench; 30 and 18 with the fault bench (run at 4854cdf) | run 21r, sign-off |
+| Gate-level bench runs | all | 22 of 22 | run 21r, sign-off gatesim |
+| RTL against the netlist, equivalence | pass | pass, pass | run 21r, sign-off |
+| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 flops, every position, one capture edge and the unload without error | run 21r, `scripts/scan_shift.sh` |
+| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 21r, `scripts/reset_x.sh` |
+| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 21r, `scripts/bist_netlist.sh` |
+| Random memories after BIST and reset | model matched | 4 of 4 runs | run 21r, `scripts/state_fill.sh` |
+| Routing | clean | clean, no open or short | run 21r, sign-off |
+| Parasitics | every loaded net | all but `spare_51_low`, which the extraction splits (fails, `tool:` row in `signoff/pending`) | run 21r, sign-off |
+| LVS | clean | clean | run 21r, sign-off |
+| Antennas | clean | clean | run 21r, sign-off |
+| Electrical limits | none over | none over at any corner | run 21r, sign-off |
+| DRC | clean | clean, 0 markers (density not checked by the command) | run 21r, sign-off |
+| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner, manifest of commit 126d2c9 with a clean tree; a second hand-off of the database equal byte for byte | run 21r, `make handoff` |
 
 Runs are listed in `runs/runs.rst` with a record of each.
 
-Weaknesses: the fitted clock wire values read the routed tree 0.34 ns slower
-than it is; one clock branch buffer of the video tree (`clock_branch_275`)
-drives no load; two mutant survivors, the load guard of the tile word register
-and a load enable of the BIST compare, cannot be told from the design at the
-ports and stay in the sign-off report (specification, Table 14), and the fault
-bench `topi_bist_fault_tb` that kills the other four is an extra bench, which
-sign-off does not count at a release, where the design's bench alone catches
-27 of 30 and 17 of 20 mutants; the flow's estimates of data paths are up to
-three times too pessimistic in total negative slack
-(`runs/estimates-and-extraction.rst`); input port buffers stand where
-placement leaves them. Release 1.1 adds its own, listed in
-`runs/release-1.1.rst`: the ECO's hold check before routing cannot see the
-reroute of the wide-rule nets and relies on its 0.08 ns margin for it, and
-`runs/signoff.csv` still holds run 18's figures, which run 19's match within
-2%.
+Weaknesses of release 2.0, listed in `runs/release-2.0.rst`: the setup
+margin is +0.135 ns, because fanout repair now builds its chains from
+`sg13g2_buf_2` up to the capacitance limit and the ECO's own view read the
+worst path 0.16 ns better than sign-off; the `clk_video` skew is 0.513 ns
+at the slow corner, set by one leaf group of `u_config_sync` and not by the
+shift feed; the clock tree stage's estimate reads the spread of the routed
+tree too narrow; three output port buffers lost their fixed status in the
+global route stage's repair; the nearest spare of one type can be about
+550 um away; the clock port buffer adds about 0.24 ns to the latest
+`clk_video` arrival of the Liberty views, which the chip must balance
+(integration notes, Table 1). Two mutant survivors, the load guard of the
+tile word register and a load enable of the BIST compare, cannot be told
+from the design at the ports and stay in the sign-off report
+(specification, Table 14), and the fault bench `topi_bist_fault_tb` that
+kills the other four is an extra bench, which sign-off does not count at a
+release, where the design's bench alone catches 27 of 30 and 17 of 20
+mutants. The flow's estimates of data paths are up to three times too
+pessimistic in total negative slack (`runs/estimates-and-extraction.rst`).
+Release 1.0's own shift clock-tree check fails, as it did before release
+1.1 (run 21c).
 
 ## Building
 
@@ -128,13 +158,16 @@ Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
 | `make function` | the same with coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages of release 1.0, each saving its database in `build/flow/results/.../base` and redone only when the content of its inputs changes |
 | `make metal-eco`, `metal-finish` | release 1.1: release 1.0's final database rewired in metal (`flow/metal_eco.tcl`) and finished, in `build/flow/results/.../release_1_1` |
+| `make floorplan-2.0`, `place-2.0`, `cts-2.0`, `grt-2.0`, `route-2.0`, `eco-2.0`, `finish-2.0` | release 2.0: release 1.0's synthesis placed and routed again in the flow variant `release_2_0` (`flow/config_2_0.mk`, `flow/release_2_0/`), in `build/flow/results/.../release_2_0`, with a stage chain of its own |
 | `make place-timing` | setup and hold in func, shift and bist on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make check-floorplan-fault` | the same check on a flipped macro and a wrong layer, which must fail |
 | `make layout-image` | the picture above, from the routed database |
 | `make state-fill` | bench runs with random memories after BIST and at the video reset (`scripts/state_fill.sh`) |
-| `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`; for release 1.1 also the shift clock tree on release 1.0, which must fail, and the GDS of both releases compared layer by layer, with a moved cell that must fail |
+| `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`; for release 1.1 also the shift clock tree on release 1.0, which must fail, and the GDS of both releases compared layer by layer, with a moved cell that must fail; for release 2.0 also the port buffers, the spares and the clock estimate, each with its fault |
+| `make port-buffers`, `port-buffers-fault` | one fixed buffer within 50 um of every signal pin of release 2.0 (`scripts/port_buffer_check.tcl`), and the same check with one buffer moved 100 um, which must fail |
+| `make clock-estimate`, `clock-estimate-old` | the clock tree stage's estimate of `clk_video` against the routed tree, within 0.1 ns at the slow corner (`scripts/clock_estimate.sh`), and the same with release 1.x's clock wire values, which must fail |
 | `make spare-check` | the spare cells of release 2.0 on its final database (`scripts/spare_check.sh`), described below |
 | `make spare-check-fault` | the same check on a copy with one spare input left open and on a copy with one group removed, both of which must fail |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, scan chain order, SPEF at each corner and the constraints of every mode, in `build/handoff`, with a manifest and the Liberty views checked against the timer; two hand-offs of one database are equal byte for byte |
@@ -161,11 +194,16 @@ an input, although the kit's views mark it as a clock pin. The fault cases
 leave `spare_00_01_nand2_1/A` open and remove the group whose cells would
 then lie farthest from any other group.
 
-Every target after the flow stages takes release 1.1 unless `RELEASE=1.0` is
-given, which uses `signoff/topi_ovl.toml` and the flow's own final database.
-Release 1.1 is signed off with `signoff/topi_ovl_1_1.toml`. Generated records
+Every target after the flow stages takes release 2.0 unless `RELEASE=1.1` or
+`RELEASE=1.0` is given. Release 2.0 is signed off with
+`signoff/topi_ovl_2_0.toml`, release 1.1 with `signoff/topi_ovl_1_1.toml`
+and release 1.0 with `signoff/topi_ovl.toml`. Generated records
 stay in `build/`: the layout picture (`make layout-image`) and, after a run
-with `SIGNOFF_FLAGS=--record`, `runs/signoff.csv` are committed by hand.
+with `SIGNOFF_FLAGS=--record`, `runs/signoff.csv` are committed by hand. The
+command refuses `--record` together with `--release`, so the record is
+written in a run of its own (`signoff run CONFIG --record --only ...`), and
+`make signoff SIGNOFF_FLAGS=--release` then applies the release bars in the
+sign-off run itself.
 
 CI runs `.ci/run`, which calls `make ci`.
 
