@@ -40,8 +40,11 @@ ones in order.
               every buffer must drive a load (J8); derates kept (J9); spare
               check on supplies and reach by type
    ddb4382    Clock wire values fitted again on release 1.1 (run 19c)
+   5a91f0b    Fault bench for the mutant survivors (section 7)
    abf4c85    Release 1.1's pin view and LEF reference, byte-stable hand-off
               views (run 19h); the commit of run 21
+   126d2c9    Sign-off record of run 21; the commit of run 21r
+   977d8a8    The parasitics item of run 21r in ``signoff/pending``
    =========  ====================================================================
 
 2 Spare cells
@@ -331,7 +334,22 @@ topi_ovl``), while the LEF with one pin moved failed it as required.
 ``runs/signoff.csv`` now holds run 21's figures, and the scan chain order
 (``topi_ovl_scan_chains.txt``) stands among the views beside the netlist.
 
-7 Open and unchecked
+7 Mutant survivors
+------------------
+
+The mutant check's default draw left six survivors of the design's bench
+at commit 4af6f3f: 27 of 30 and 17 of 20 in control. A second bench,
+``topi_bist_fault_tb`` with SRAM fault models, runs as the command's extra
+bench and kills four of them (3 and 15, byte-mismatch registers of the BIST
+compare, 107, a group mask bit of the BIST engine, and 22, the apply request
+synchronizer's reset, seen only through a reset pulse in test mode). With it
+the same draw gives 30 of 30 and 18 of 20 (commit 4854cdf). The other two,
+99 and 106, have written reasons in the specification (Table 14) why no
+input at the ports can tell them from the design. The command does not
+count an extra bench at a release, so run 21r reports the design's bench
+alone, 27 and 17, above the bars of 26 and 14.
+
+8 Open and unchecked
 --------------------
 
 * Setup margin: +0.135 ns in func and bist at the slow corner, against the
@@ -340,8 +358,16 @@ topi_ovl``), while the LEF with one pin moved failed it as required.
   against the aim of 0.5 ns and release 1.1's 0.344 ns (section 4).
 * The nearest spare of one type can be about 550 um away (specification,
   section 12.7).
-* No single run made the whole level from an empty build folder and ended
-  with SIGNOFF PASS: run 21 built it, and run 21r signed it off with its
+* Release 2.0 is not signed off. The parasitics check fails on
+  ``spare_51_low`` (section 6), now a ``tool:`` row in ``signoff/pending``,
+  so a sign-off run ends with SIGNOFF OPEN at best and the release bars
+  fail. No single run made the whole level from an empty build folder and
+  ran the command: run 21 built it, and run 21r ran the command with its
   stages kept.
+* The port buffer check fails on three buffers that lost their fixed
+  status (section 3), and the clock estimate check fails on the spread of
+  the routed tree (section 4).
+* The SRAM clock pins of block banks 4 and 6 lead the register mean by
+  0.024 and -0.037 ns at the slow corner, outside the planned 0.1 to 0.3 ns.
 * The Liberty views change in timing at every port (integration notes,
   Table 1), and the chip's timing against release 2.0 was not run.
