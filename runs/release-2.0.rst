@@ -304,8 +304,11 @@ a Metal2 run along y = 1,665.30 um that meets the rest of the net at
 x = 12.48 um, next to one of the router's small Metal2 patches; where
 exactly the extraction breaks it was not traced. The item is listed in ``signoff/pending`` as a
 fault of the command, and the spare check's tie item, which finds every
-spare input on its own group's tie net, stands in. A route of the net that
-the extraction reads whole was not found in this session.
+spare input on its own group's tie net, stands in. The net's wire was taken
+out of a copy of the final database and routed again (incremental global
+and detailed routing, no violation): the router drew it again, and the
+extraction split it in the same place. A route that the extraction reads
+whole was not found in this session.
 
 Run 21r's own checks are listed in the integration notes (Table 15). Two
 fail: the port buffer check (section 3) and the clock estimate check
