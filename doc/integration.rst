@@ -627,8 +627,8 @@ Release 2.0 is not signed off. Its release run, run 21r (``make signoff SIGNOFF_
 at commit 126d2c9, on the database that run 21 built from an empty build folder at abf4c85), passed
 29 checks and failed ``parasitics``, whose extraction splits the routed tie net ``spare_51_low`` of
 spare group 51 in two, although the same command's routing check finds no open on it and LVS
-passes. The item stands in ``signoff/pending`` as a fault of the command. The checks of run 21r are
-given in Table 14.
+passes. The item stands in ``signoff/pending`` as a fault of the command, and with it the command
+ended with SIGNOFF OPEN (run 21o). The checks of run 21r are given in Table 14.
 
 .. table:: Table 14. Sign-off state, release 2.0 (run 21r)
 

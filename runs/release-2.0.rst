@@ -310,6 +310,15 @@ and detailed routing, no violation): the router drew it again, and the
 extraction split it in the same place. A route that the extraction reads
 whole was not found in this session.
 
+With the row in ``signoff/pending``, the command run again on the same
+database at commit bd1333c (run 21o, 59 minutes, most of them in DRC)
+ended with:
+
+.. code-block:: text
+
+   OPEN  parasitics   0 of 3 items passed, 251 s
+   SIGNOFF OPEN topi_ovl (not signed off): 29 passed; open: parasitics; not applicable: lock, rebuilt, levels, faults
+
 Run 21r's own checks are listed in the integration notes (Table 15). Two
 fail: the port buffer check (section 3) and the clock estimate check
 (section 4).
@@ -363,7 +372,7 @@ alone, 27 and 17, above the bars of 26 and 14.
   section 12.7).
 * Release 2.0 is not signed off. The parasitics check fails on
   ``spare_51_low`` (section 6), now a ``tool:`` row in ``signoff/pending``,
-  so a sign-off run ends with SIGNOFF OPEN at best and the release bars
+  so a sign-off run ends with SIGNOFF OPEN (run 21o) and the release bars
   fail. No single run made the whole level from an empty build folder and
   ran the command: run 21 built it, and run 21r ran the command with its
   stages kept.

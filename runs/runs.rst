@@ -51,6 +51,7 @@ standard-cell area, macros aside.
    20    propagated   estimated   c94861c to 2956c97          route, part    --         --         --      0         --     --          release-2.0.rst
    21    propagated   extracted   abf4c85, fresh clone        record         +0.135     0          +0.085  0         --     929,127     release-2.0.rst
    21r   propagated   extracted   126d2c9, run 21's database  release        +0.135     0          +0.085  0         0      929,127     release-2.0.rst
+   21o   propagated   extracted   bd1333c, run 21's database  sign-off       +0.135     0          +0.085  0         0      929,127     release-2.0.rst
    21b   propagated   extracted   abf4c85, 4af6f3f's 1.1      sign-off       +0.265     0          +0.068  --        0      897,188     release-2.0.rst
    21c   propagated   extracted   abf4c85, 4af6f3f's 1.0      sign-off       +0.254     0          +0.056  0         0      897,188     release-2.0.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
@@ -84,7 +85,8 @@ refused, because the command takes ``--record`` only in a run of its own,
 so the record was written by a run of the timing, power, routing,
 placement, size and bench checks on its database, which gives its figures
 here. Run 21r then ran ``make signoff SIGNOFF_FLAGS=--release`` in the same
-clone at commit 126d2c9, which adds the record and keeps every stage. Runs
+clone at commit 126d2c9, which adds the record and keeps every stage, and
+run 21o ran the command again at bd1333c with the parasitics item pending. Runs
 21b and 21c signed off releases 1.1 and 1.0 again at commit abf4c85, every
 stage kept from a build at 4af6f3f.
 

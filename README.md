@@ -26,8 +26,9 @@ order and outline among them, and failed one: the parasitics check's
 extraction splits the routed tie net of one spare group in two, although
 the command's own routing check and LVS pass on it. That item stands in
 `signoff/pending` as a fault of the command (`tool:`), with the spare
-check's ties standing in, so a sign-off run now ends with SIGNOFF OPEN and
-the release bars fail. Two own checks fail as well: three output port
+check's ties standing in. With that row the command ended with `SIGNOFF
+OPEN topi_ovl: 29 passed; open: parasitics` at commit bd1333c (run 21o),
+and the release bars fail. Two own checks fail as well: three output port
 buffers lost their fixed status in the global route stage's repair (they
 stand where the floorplan put them), and the clock tree stage's estimate
 reads the routed tree's latest sink 0.129 ns early, past the 0.1 ns of its
