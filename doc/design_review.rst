@@ -223,13 +223,13 @@ of the first build, and gave the findings J1 to J11 of Table 7.
          sg13g2_buf_16 was set on run 15's tree.       1.0's ECO left at the default width, are  layers equal). Reviewed, findings H1
                                                        routed on the rule again.                 to H5.
 
-   C12   Release 1.1 holds no spare cell, its input    Release 2.0, a new place and route of the Run 21: sign-off with frozen pins,
-         port buffers lie where placement left them,   same netlist: one fixed buffer beside     pin order and outline against
-         the ECO added the scan_out buffers, one       every signal pin, 69 fixed spare groups   release 1.1, own spare, port
-         branch buffer drove nothing, and the shift    (368 cells) made at the floorplan, the    buffer, clock-tree and shift
-         feed was set by hand on another tree.         trees built from the port buffers with a  clock-tree checks. Reviewed,
-                                                       feed sized on the built tree, and no      findings J1 to J11.
-                                                       repair with sg13g2_buf_1.
+   C12   Release 1.1 holds no spare cell, its input    Release 2.0, the same netlist placed and  Runs 21r and 21o: sign-off with
+         port buffers lie where placement left them,   routed again: one fixed buffer beside     frozen pins, pin order and outline
+         the ECO added the scan_out buffers, one       every signal pin, 69 fixed spare groups   against release 1.1 (pass), 29
+         branch buffer drove nothing, and the shift    (368 cells) made at the floorplan, the    checks passed and parasitics open;
+         feed was set by hand on another tree.         trees built from the port buffers with a  own spare, port buffer and clock
+                                                       feed sized on the built tree, and no      checks. Reviewed, findings J1 to
+                                                       repair with sg13g2_buf_1.                 J11.
    ====  ============================================  ========================================  ==================================
 
 .. table:: Table 4. Findings of the change review
