@@ -111,7 +111,7 @@ clean:
 	rm -rf build/flow build/signoff build/checks build/handoff build/power build/ir \
 	  build/clock_tree build/clock_tree_shift build/clock_tree_shift_start build/gds_compare \
 	  build/clock_estimate build/clock_estimate_old \
-	  build/scan_shift build/reset_x build/bist_netlist build/spare_check
+	  build/scan_shift build/reset_x build/bist_netlist build/spare_check build/pin_compare
 
 # ----------------------------------------------------------------------------
 # Project checks the sign-off tool does not make
