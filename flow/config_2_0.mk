@@ -11,3 +11,4 @@ include $(dir $(DESIGN_CONFIG))config.mk
 include $(FLOW_DIR)/release_2_0/floorplan.mk
 include $(FLOW_DIR)/release_2_0/place.mk
 include $(FLOW_DIR)/release_2_0/cts.mk
+include $(FLOW_DIR)/release_2_0/route.mk

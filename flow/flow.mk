@@ -144,7 +144,8 @@ RELEASE_2_0_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(RELEASE_2_0_VA
 RELEASE_2_0_ORFS    = DESIGN_CONFIG=$(abspath flow/config_2_0.mk) FLOW_VARIANT=$(RELEASE_2_0_VARIANT)
 RELEASE_2_0_INPUTS  = flow/config.mk flow/config_2_0.mk flow/stages/synth.mk flow/stages/floorplan.mk \
                       flow/stages/place.mk flow/stages/cts.mk flow/stages/route.mk flow/stages/finish.mk \
-                      flow/release_2_0/floorplan.mk flow/release_2_0/place.mk flow/release_2_0/cts.mk
+                      flow/release_2_0/floorplan.mk flow/release_2_0/place.mk flow/release_2_0/cts.mk \
+                      flow/release_2_0/route.mk
 
 .PHONY: floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 eco-2.0 finish-2.0
 
@@ -164,7 +165,8 @@ cts-2.0: place-2.0
 	  flow/release_2_0/clock_tree.tcl
 
 grt-2.0: cts-2.0
-	$(STAGE) grt_2_0 cts_2_0 "$(RELEASE_2_0_ORFS) do-5_1_grt" $(RELEASE_2_0_INPUTS) $(GRT_INPUTS)
+	$(STAGE) grt_2_0 cts_2_0 "$(RELEASE_2_0_ORFS) do-5_1_grt" $(RELEASE_2_0_INPUTS) $(GRT_INPUTS) \
+	  flow/release_2_0/route_antennas.tcl flow/release_2_0/port_buffers_fixed.tcl
 
 route-2.0: grt-2.0
 	$(STAGE) route_2_0 grt_2_0 "$(RELEASE_2_0_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
