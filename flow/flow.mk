@@ -172,12 +172,16 @@ route-2.0: grt-2.0
 	$(STAGE) route_2_0 grt_2_0 "$(RELEASE_2_0_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(RELEASE_2_0_INPUTS) $(ROUTE_INPUTS)
 
-# The ECO of release 1.0 with release 2.0's margins
+# The ECO of release 1.0 with release 2.0's margins, and its rounds on the
+# final routes
 eco-2.0: route-2.0
 	ECO_SETUP_MARGIN=$(RELEASE_2_0_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RELEASE_2_0_ECO_HOLD_MARGIN) \
+	  ECO_SETUP_FLOOR=$(RELEASE_2_0_ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(RELEASE_2_0_ECO_HOLD_FLOOR) \
+	  ECO_ROUNDS=$(RELEASE_2_0_ECO_ROUNDS) \
 	  STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/5_route.odb $(STAGE) eco_2_0 route_2_0 \
-	  "$(RELEASE_2_0_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco" \
-	  $(RELEASE_2_0_INPUTS) $(ECO_INPUTS) flow/release_2_0/eco.mk
+	  "$(RELEASE_2_0_ORFS) run RUN_SCRIPT=$(abspath flow/release_2_0/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco" \
+	  $(RELEASE_2_0_INPUTS) $(ECO_INPUTS) flow/release_2_0/eco.mk flow/release_2_0/eco.tcl \
+	  flow/release_2_0/port_buffers_fixed.tcl
 
 finish-2.0: eco-2.0
 	STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/6_final.gds $(STAGE) finish_2_0 eco_2_0 \

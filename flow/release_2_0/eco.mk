@@ -8,3 +8,10 @@
 # signed-off 0.265 ns, and 0.10 ns of hold, above its 0.068 ns
 RELEASE_2_0_ECO_SETUP_MARGIN = 0.30
 RELEASE_2_0_ECO_HOLD_MARGIN  = 0.10
+
+# Extracted again after its last reroute, the ECO repeats its repair until
+# the final routes keep these floors, which leave 15 ps over the release's
+# aims of 0.265 and 0.068 ns, or until the rounds run out
+RELEASE_2_0_ECO_SETUP_FLOOR = 0.28
+RELEASE_2_0_ECO_HOLD_FLOOR  = 0.083
+RELEASE_2_0_ECO_ROUNDS      = 2
