@@ -83,53 +83,9 @@ if {$settings ne ""} {
 # Arrivals
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] sink_latency.tcl]
+
 sta::worst_slack_cmd max
-
-proc active_edge {vertex} {
-  set edges [$vertex out_edge_iterator]
-  set active ""
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup}} {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-      break
-    }
-  }
-  $edges finish
-  return $active
-}
-
-# Latest arrival of the clock's active edge at the pin in each corner, less
-# the time of the source edge, as a dict of corner and ns. A pin that the
-# clock does not reach in this mode gives an empty dict.
-proc sink_arrivals {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set edge   [active_edge $vertex]
-  set found  {}
-  if {$edge eq ""} {
-    return $found
-  }
-  set paths [$vertex path_iterator $edge max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (\w+)\)} [$path tag] -> corner name mark kind]} {
-      continue
-    }
-    if {$name ne $::clock_name} {
-      continue
-    }
-    if {$kind ne "prop"} {
-      fail "$::clock_name is not propagated at [get_full_name $pin]"
-    }
-    set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-    set arrival [expr {([$path arrival] - [$::clock time $source_edge]) * 1e9}]
-    if {![dict exists $found $corner] || $arrival > [dict get $found $corner]} {
-      dict set found $corner $arrival
-    }
-  }
-  $paths finish
-  return $found
-}
 
 set clock [sta::find_clock $clock_name]
 if {$clock eq "NULL"} {
@@ -146,7 +102,7 @@ if {![llength $sram_pins]} {
 set table [open $::env(CLOCK_OUT) w]
 set sinks 0
 foreach pin [all_registers -clock $clock_name -clock_pins] {
-  set arrivals [sink_arrivals $pin]
+  set arrivals [sink_latency $pin $clock_name]
   if {![dict size $arrivals]} {
     continue
   }
@@ -156,7 +112,7 @@ foreach pin [all_registers -clock $clock_name -clock_pins] {
     if {![dict exists $arrivals $corner]} {
       fail "no $corner arrival at [get_full_name $pin]"
     }
-    lappend row [format %.4f [dict get $arrivals $corner]]
+    lappend row [format %.4f [lindex [dict get $arrivals $corner] 0]]
   }
   puts $table [join $row \t]
   incr sinks

@@ -124,53 +124,9 @@ if {![llength $sram_pins]} {
 # Latency of each sink
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] sink_latency.tcl]
+
 sta::worst_slack_cmd max
-
-proc active_edge {vertex} {
-  set edges [$vertex out_edge_iterator]
-  set active ""
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup}} {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-      break
-    }
-  }
-  $edges finish
-  return $active
-}
-
-# The clock's arrival at the pin's active edge, less the time of the source
-# edge that launched it, with the clock path's pins. The arrival includes the
-# delay of the SDC's driving cell at the port.
-proc sink_latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set edge   [active_edge $vertex]
-  if {$edge eq ""} {
-    return {}
-  }
-  set found {}
-  set paths [$vertex path_iterator $edge max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (\w+)\)} [$path tag] -> name mark kind]} {
-      continue
-    }
-    if {$name ne $::clock_name} {
-      continue
-    }
-    if {$kind ne "prop"} {
-      fail "$::clock_name is not propagated at [get_full_name $pin]"
-    }
-    set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-    set latency [expr {([$path arrival] - [$::clock time $source_edge]) * 1e9}]
-    if {![llength $found] || $latency > [lindex $found 0]} {
-      set found [list $latency [$path pins]]
-    }
-  }
-  $paths finish
-  return $found
-}
 
 # In shift the ring registers take clk_video through the ring clock mux
 set ring_mux_output u_clock_mux_ring.u_cell/X
@@ -185,15 +141,15 @@ set levels    {}
 set reached   {}
 set elsewhere 0
 foreach pin [concat $registers $sram_pins] {
-  set result [sink_latency $pin]
-  if {![llength $result]} {
+  set result [sink_latency $pin $clock_name]
+  if {![dict size $result]} {
     if {[get_full_name $pin] in $sram_names} {
       fail "$clock_name does not reach [get_full_name $pin]"
     }
     incr elsewhere
     continue
   }
-  lassign $result latency path_pins
+  lassign [lindex [lsort -real -index 0 -decreasing [dict values $result]] 0] latency path_pins
   if {[get_full_name $pin] ni $sram_names} {
     lappend reached $pin
   }
