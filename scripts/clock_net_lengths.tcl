@@ -61,13 +61,16 @@ file delete $report
 # Table
 set table [open $::env(LENGTH_OUT) w]
 puts $table "net\trule\tdriver\tpins\tsteiner_um\trouted_um\textra_um"
-set longer 0
+# A net whose pins touch has no route of its own and is listed without one
+set unrouted 0
 foreach name $names {
-  if {![dict exists $routed $name]} {
-    fail "net $name has no detailed route"
-  }
   set net     [$block findNet $name]
   set steiner [expr {[[get_nets $name] wire_capacitance $scene max] * 1e15}]
+  if {![dict exists $routed $name]} {
+    puts $table [format "%s\t\t\t%d\t%.1f\tnone\tnone" $name [llength [$net getITerms]] $steiner]
+    incr unrouted
+    continue
+  }
   set length  [dict get $routed $name]
   set rule    [$net getNonDefaultRule]
   set driver  [$net getFirstOutput]
@@ -77,4 +80,4 @@ foreach name $names {
     [llength [$net getITerms]] $steiner $length [expr {$length - $steiner}]]
 }
 close $table
-puts "Clock net lengths: [llength $names] nets in $::env(LENGTH_OUT)"
+puts "Clock net lengths: [llength $names] nets in $::env(LENGTH_OUT), $unrouted without a route"
