@@ -209,16 +209,21 @@ scan-shift: $(RELEASE_STAGE)
 
 # Release 2.0 fixes a buffer beside every signal pin at the floorplan
 .PHONY: port-buffers port-buffers-fault
+PORT_BUFFER_DATABASES = ODB=$(FINAL_RESULTS)/6_final.odb FLOORPLAN_ODB=$(FINAL_RESULTS)/2_floorplan.odb
+
 port-buffers: $(RELEASE_STAGE)
-	ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -threads $(FLOW_CORES) -exit \
+	$(PORT_BUFFER_DATABASES) openroad -no_init -no_splash -threads $(FLOW_CORES) -exit \
 	  scripts/port_buffer_check.tcl
 
-# The check must refuse one buffer moved 100 um from its pin
+# The check must refuse one buffer moved 100 um from its pin, and one given
+# a larger cell in its place
 port-buffers-fault: $(RELEASE_STAGE)
 	mkdir -p build/checks
-	! PORT_BUFFER_FAULT=moved ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash \
-	  -threads $(FLOW_CORES) -exit scripts/port_buffer_check.tcl > build/checks/port_buffers_fault.log 2>&1
-	grep -h "^PORT BUFFERS FAIL" build/checks/port_buffers_fault.log
+	for fault in moved resized; do \
+	  ! PORT_BUFFER_FAULT=$$fault $(PORT_BUFFER_DATABASES) openroad -no_init -no_splash -threads $(FLOW_CORES) \
+	    -exit scripts/port_buffer_check.tcl > build/checks/port_buffers_$$fault.log 2>&1 || exit 1; \
+	  grep -h "^PORT BUFFERS FAIL" build/checks/port_buffers_$$fault.log || exit 1; \
+	done
 
 reset-x: $(RELEASE_STAGE)
 	scripts/reset_x.sh $(FINAL_NETLIST)

@@ -3,8 +3,9 @@
 # One fixed buffer beside every signal pin
 # ----------------------------------------------------------------------------
 
-# Run by openroad with ODB set, and PORT_BUFFER_FAULT=moved to move one
-# buffer 100 um from its pin first, which the check must refuse
+# Run by openroad with ODB and FLOORPLAN_ODB set. PORT_BUFFER_FAULT=moved
+# first moves one buffer 100 um from its pin, and PORT_BUFFER_FAULT=resized
+# gives one a larger cell in place, which the check must both refuse.
 
 set reach_um 50.0
 
@@ -16,16 +17,28 @@ proc fail {message} {
 if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
   fail "no database [expr {[info exists ::env(ODB)] ? $::env(ODB) : {(ODB not set)}}]"
 }
+if {![info exists ::env(FLOORPLAN_ODB)] || ![file exists $::env(FLOORPLAN_ODB)]} {
+  fail "no floorplan database [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : {(FLOORPLAN_ODB not set)}}]"
+}
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-if {[info exists ::env(PORT_BUFFER_FAULT)] && $::env(PORT_BUFFER_FAULT) eq "moved"} {
-  set buffer [$block findInst port_buffer_m_out_tvalid]
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $::env(FLOORPLAN_ODB)
+set planned [[$floorplan getChip] getBlock]
+
+set fault [expr {[info exists ::env(PORT_BUFFER_FAULT)] ? $::env(PORT_BUFFER_FAULT) : ""}]
+set buffer [$block findInst port_buffer_m_out_tvalid]
+if {$fault eq "moved"} {
   lassign [$buffer getLocation] x y
   $buffer setPlacementStatus PLACED
   $buffer setLocation [expr {$x - 100 * $dbu}] $y
   $buffer setPlacementStatus FIRM
+} elseif {$fault eq "resized"} {
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+} elseif {$fault ne ""} {
+  fail "unknown fault $fault"
 }
 
 # ----------------------------------------------------------------------------
@@ -64,6 +77,20 @@ foreach bterm [$block getBTerms] {
     incr failures
   }
 
+  # Cell, place and orientation as the floorplan left them
+  set plan [$planned findInst [$inst getName]]
+  if {$plan eq "NULL"} {
+    puts "PORT BUFFERS: $name meets [$inst getName], which the floorplan does not hold"
+    incr failures
+  } else {
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set then [list [[$plan getMaster] getName] {*}[$plan getLocation] [$plan getOrient]]
+    if {$now ne $then} {
+      puts "PORT BUFFERS: $name meets [$inst getName] as $now, the floorplan's is $then"
+      incr failures
+    }
+  }
+
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set cell [$inst getBBox]
   set distance [expr {hypot(([$box xMin] + [$box xMax] - [$cell xMin] - [$cell xMax]) / 2.0,
@@ -91,4 +118,4 @@ foreach direction {INPUT OUTPUT} {
 if {$failures} {
   fail "$failures of $ports ports"
 }
-puts "PORT BUFFERS PASS: $ports ports, each with one fixed buffer within $reach_um um of its pin"
+puts "PORT BUFFERS PASS: $ports ports, each with one fixed buffer within $reach_um um of its pin, at the floorplan's cell and place"
