@@ -28,17 +28,29 @@ proc worst {min_max} {
   return [expr {[sta::worst_slack_cmd $min_max] * 1e9}]
 }
 
+# A round can also end worse than it began, so the database of the best
+# round so far is kept, and it is the one left when the rounds run out.
+set final $::env(RESULTS_DIR)/5_route.odb
+set kept  $::env(RESULTS_DIR)/5_4_eco_best.odb
+set best  {}
 for {set round 1} {1} {incr round} {
-  read_extraction $::env(RESULTS_DIR)/5_route.odb 5_4_eco_round$round
+  read_extraction $final 5_4_eco_round$round
   report_corners
   set setup [worst max]
   set hold  [worst min]
   puts [format "ECO round %d: worst setup %+.3f ns, worst hold %+.3f ns on the final routes" $round $setup $hold]
-  if {$setup >= $::env(ECO_SETUP_FLOOR) && $hold >= $::env(ECO_HOLD_FLOOR)} {
+  set shortfall [expr {min($setup - $::env(ECO_SETUP_FLOOR), $hold - $::env(ECO_HOLD_FLOOR))}]
+  if {$shortfall >= 0} {
     break
   }
+  if {![llength $best] || $shortfall > [lindex $best 0]} {
+    file copy -force $final $kept
+    set best [list $shortfall $round]
+  }
   if {$round > $::env(ECO_ROUNDS)} {
-    puts "ECO round $round: floors of $::env(ECO_SETUP_FLOOR) and $::env(ECO_HOLD_FLOOR) ns not reached"
+    file copy -force $kept $final
+    puts "ECO round $round: floors of $::env(ECO_SETUP_FLOOR) and $::env(ECO_HOLD_FLOOR) ns not reached,\
+      the database of round [lindex $best 1] is kept"
     break
   }
 
@@ -66,5 +78,5 @@ for {set round 1} {1} {incr round} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   source $::env(FLOW_DIR)/release_2_0/port_buffers_fixed.tcl
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $final
 }
