@@ -31,6 +31,110 @@ foreach port $clock_ports {
   [$block findNet ${port}_pin] rename $port
 }
 
+# ----------------------------------------------------------------------------
+# Row crossings
+# ----------------------------------------------------------------------------
+
+# A wide-rule trunk net from the band to a channel crosses an SRAM row. The
+# router took six of them round the row's end instead of through a gap
+# between macros (run 21, up to 1.5 mm of extra wire and 0.24 ns at the
+# sinks below), which the placement estimate cannot see. Where one buffer
+# lies beyond the row, it is moved into the row's nearest gap, so that both
+# its input and its output run through the gap and every sink keeps the
+# same number of stages. Several loads beyond the row get a trunk buffer of
+# their own in the gap.
+set rows {}
+foreach box [lsort -integer -index 1 $::macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {[llength $rows] && $y0 <= [lindex $rows end 1]} {
+    lset rows end 1 [expr {max($y1, [lindex $rows end 1])}]
+    lset rows end 2 [concat [lindex $rows end 2] [list [list $x0 $x1 $y0 $y1]]]
+  } else {
+    lappend rows [list $y0 $y1 [list [list $x0 $x1 $y0 $y1]]]
+  }
+}
+
+set core [$block getCoreArea]
+proc row_gaps {spans core} {
+  set gaps {}
+  set left [$core xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {$x0 > $left} {
+      lappend gaps [list $left $x0]
+    }
+    set left [expr {max($left, $x1)}]
+  }
+  if {$left < [$core xMax]} {
+    lappend gaps [list $left [$core xMax]]
+  }
+  return $gaps
+}
+
+set crossings 0
+foreach net [$block getNets] {
+  if {![regexp {^clock_(tap|region|upper)\d*_\d+_clock$} [$net getName]]} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  foreach row $rows {
+    lassign $row low high spans
+    set gaps [row_gaps $spans $core]
+
+    # Loads whose straight connection runs over one macro of the row, from
+    # one side of it to the other
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set left  [expr {min($x, $driver_x)}]
+      set right [expr {max($x, $driver_x)}]
+      foreach span $spans {
+        lassign $span x0 x1 y0 y1
+        if {$x0 <= $left && $x1 >= $right && min($y, $driver_y) < $y0 && max($y, $driver_y) > $y1} {
+          lappend far $iterm
+          break
+        }
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+
+    set nearest {}
+    foreach gap $gaps {
+      set centre [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]
+      set distance [expr {abs($centre - $driver_x)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $centre]
+      }
+    }
+    incr crossings
+    set point [list [lindex $nearest 1] [expr {($low + $high) / 2}]]
+    set load  [[lindex $far 0] getInst]
+    if {[llength $far] == 1 && [$load getMaster] eq $::trunk_cell} {
+      place_at $load $point
+      puts [format "Clock crossing: %s moved into the gap at x %.1f um, from %s" [$load getName] \
+        [ord::dbu_to_microns [lindex $nearest 1]] [$net getName]]
+      continue
+    }
+    set buffer [odb::dbInst_create $block $::trunk_cell "clock_crossing_$crossings"]
+    set below  [odb::dbNet_create $block "clock_crossing_${crossings}_clock"]
+    $below setSigType CLOCK
+    move_sinks $far $below
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $below
+    place_at $buffer $point
+    puts [format "Clock crossing: %s to %d loads through the gap at x %.1f um" [$net getName] \
+      [llength $far] [ord::dbu_to_microns [lindex $nearest 1]]]
+  }
+}
+puts "Clock crossing: $crossings nets through a gap"
+global_connect
+detailed_placement
+
 # The spare flip-flops' tie nets reach clock pins, so clock_trunk.tcl hands
 # them to the tree builder, which then stops at the dont_touch spares
 # (ODB-0370). They are no clocks and are taken off its list.
