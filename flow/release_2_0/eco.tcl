@@ -34,6 +34,9 @@ set final $::env(RESULTS_DIR)/5_route.odb
 set kept  $::env(RESULTS_DIR)/5_4_eco_best.odb
 set best  {}
 for {set round 1} {1} {incr round} {
+  # Fillers that the ECO placed and joined to the supplies must go before
+  # the estimate, or the next repair stops with EST-0104
+  remove_fillers
   read_extraction $final 5_4_eco_round$round
   report_corners
   set setup [worst max]
@@ -63,7 +66,6 @@ for {set round 1} {1} {incr round} {
     }
   }
 
-  remove_fillers
   set before [cell_state $block]
   global_route -start_incremental -allow_congestion
   repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
