@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/topi_ovl.limits.toml", "signoff/topi_ovl_block.toml"]
-name    = "topi_ovl"
+
+# Each release keeps figures of its own in runs/signoff.csv, under its name
+name    = "topi_ovl_1_1"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/topi_ovl/base/1_2_yosys.v"
