@@ -917,6 +917,17 @@ Finally the hook fails if any buffer, inverter or clock gate but the spares driv
 limits in shift at every corner, with 0.513 ns of skew at the slow corner, where the ring
 registers arrive inside the video registers' range.
 
+A region buffer is placed at the centre of its taps, so a region of a channel is fed from an upper
+buffer in the band across an SRAM row. Metal1 to Metal4 are blocked over the macros and Metal5 runs
+east and west, so such a net must pass the row in a gap between macros. In run 21 the router took
+six of these wide-rule nets round the end of the row instead, with up to 1.5 mm of wire more than
+their Steiner trees and 0.24 ns more at the sinks below, which the placement estimate of the clock
+tree stage cannot see. From the second build of release 2.0 the hook therefore moves every region
+buffer whose input net runs over a macro of a row, from one side of it to the other, into the
+row's nearest gap at the row's mid-height. Its input and its output then both pass through the
+gap, and every sink keeps the same number of stages. Where more than one load lay beyond a row,
+the hook would add a trunk buffer in the gap for them instead.
+
 12.6 Port buffers
 -----------------
 
@@ -933,8 +944,16 @@ delay (about 0.1 ns at the slow corner) to the insertion of every sink. The chip
 against the block's insertion as the hand-off Liberty models give it (integration notes). A buffer
 is named ``port_buffer_`` followed by its port's name without brackets.
 
+The buffers themselves are not held with dont_touch, because repair_design stops (RSZ-3006) where
+it must buffer a net in front of a ``scan_out`` buffer. The global route stage's repair left three
+output buffers of run 21 PLACED, at their own cell and place. The global route stage and the ECO
+therefore fix every port buffer again after their repairs
+(``flow/release_2_0/port_buffers_fixed.tcl``), but only where its cell, place and orientation are
+still those of the floorplan's database, and otherwise the stage stops.
+
 The project's port buffer check (section 15.2) holds every signal port of the final database to one
-fixed buffer within 50 um of its pin.
+fixed buffer within 50 um of its pin, at the cell, place and orientation of the floorplan's
+database.
 
 12.7 Spare cells
 ----------------
@@ -1053,6 +1072,25 @@ they must arrive within 300 ps of their mean, or 500 ps where the path also reac
 sign-off tool's port skew check). The west input registers and the east output registers are
 2.5 mm apart and share only the trunk and the root, so the tree gives every sink the same levels
 and cells, and the spread between them must stay under about 0.4 ns.
+
+13.5 Repair margins of release 2.0
+---------------------------------
+
+Release 2.0 must keep at least the slack of release 1.1, 0.265 ns of setup and 0.068 ns of hold.
+The repairs after the clock tree and at global route work to a setup margin of 0.30 ns on their
+estimates, and the ECO to 0.30 ns of setup and 0.10 ns of hold on the extraction. Fanout repair
+builds its buffer trees from the smallest buffer allowed, and a tree on a path that reads positive
+is left as it is, so in run 21 three ``sg13g2_buf_2`` stages of about 1 ns each set the worst path.
+With the margin the repair sizes such stages while the path is still short of 0.30 ns.
+
+The ECO repairs on the extraction of the routes in hand and then routes the nets it changed, which
+it has timed on placement estimates only. In run 21 those routes cost the worst path 0.16 ns after
+the ECO's last extraction. The ECO of release 2.0 therefore extracts its result again, and while
+the worst setup is below 0.28 ns or the worst hold below 0.083 ns it repeats the repair and the
+reroute, at most twice (``flow/release_2_0/eco.tcl``). The floors keep 15 ps over the aims for what
+still differs between the ECO's view and sign-off's (two corners in one session, the flow's
+constraints against the mode constraints). When the rounds run out, the database of the best
+round is kept.
 
 14 Power and IR Drop
 ====================
@@ -1249,7 +1287,11 @@ Table 13 for what the command does not measure.
                                west group.
 
    Port buffers (from 2.0)     Every signal port meets one buffer, fixed by the floorplan, within
-                               50 um of its pin (section 12.6).
+                               50 um of its pin and at the floorplan's cell, place and orientation
+                               (section 12.6).
+
+   Clock estimate (from 2.0)   The clock tree stage's estimate reads the routed tree's latest and
+                               earliest register arrival at the slow corner within 0.1 ns.
 
    Spare cells (from 2.0)      Every group holds one kind of Table 11, every standard cell lies within
                                200 um of a group's centre, every spare input is on a tie cell of its
