@@ -133,7 +133,10 @@ the fast corner, on the change's trial on run 18's database, and gave the findin
 Table 6. Release 2.0 (C12) places and routes the netlist again with spare cells and port buffers.
 Its review covered the spares and their ties in every mode, the port buffers against the port
 budgets, the pins against release 1.1 and the clock trees, on the placed and clock-tree databases
-of the first build, and gave the findings J1 to J11 of Table 7.
+of the first build, and gave the findings J1 to J11 of Table 7. The second build of release 2.0
+changed its repair margins, its ECO, the port buffers after repair and the clock regions beside the
+SRAM rows. Those changes were reviewed in the same way, on their scripts and on run 21's database,
+with the findings K1 to K3 of Table 8, and the runs of the second build added K4 to K7.
 
 .. table:: Table 3. Changes to the plan
 
@@ -229,7 +232,11 @@ of the first build, and gave the findings J1 to J11 of Table 7.
          branch buffer drove nothing, and the shift    (368 cells) made at the floorplan, the    checks passed and parasitics open;
          feed was set by hand on another tree.         trees built from the port buffers with a  own spare, port buffer and clock
                                                        feed sized on the built tree, and no      checks. Reviewed, findings J1 to
-                                                       repair with sg13g2_buf_1.                 J11.
+                                                       repair with sg13g2_buf_1. Second build:   J11. Second build: runs 22 and
+                                                       repair margin 0.30 ns after the tree,     22s, sign-off and every own check,
+                                                       ECO rounds on the final routes, port      findings K1 to K7.
+                                                       buffers fixed again at the floorplan's
+                                                       place, region buffers in the row gaps.
    ====  ============================================  ========================================  ==================================
 
 .. table:: Table 4. Findings of the change review
@@ -389,4 +396,48 @@ of the first build, and gave the findings J1 to J11 of Table 7.
          21 um from a sample, more than the 15 um                the final database against 200 um.
          kept, so the 185 um bound does not by itself
          guarantee the 200 um reach.
+   ====  ============================================  ========  ========================================  ====================================
+
+.. table:: Table 8. Findings of the second release 2.0 review and runs
+
+   ====  ============================================  ========  ========================================  ====================================
+   ID    Failing case                                  Severity  Fix or reason for none                    Cover
+   ====  ============================================  ========  ========================================  ====================================
+   K1    The step that fixes port buffers again after  Serious   A buffer is fixed again only at the       port-buffers-fault (moved, resized)
+         repair set FIRM on any buffer, so a buffer              floorplan's cell, place and orientation,  fails on run 21's database; port
+         given sg13g2_buf_8 and moved 20 um on a copy            read from 2_floorplan.odb, and otherwise  buffer check, run 22s
+         of run 21's database passed the port buffer             the stage stops. The port buffer check
+         check, which did not compare with the                   compares the same.
+         floorplan.
+
+   K2    The ECO's rounds kept the last round's        Minor     The database of the best round is kept    ECO log of run 22
+         database even where it read worse than an               when the rounds run out.
+         earlier one.
+
+   K3    The new margins, floors, rounds and the       Minor     Derived in the specification (sections    Specification 12.5, 12.6 and 13.5
+         re-fix of the port buffers were in no                   12.6 and 13.5) and the run record.
+         document.
+
+   K4    The ECO's repairs ran without the flow's      Minor     The release 2.0 ECO applies the cell      Final netlist of run 22 (no
+         cell list, so run 21's final netlist held               list before its first repair.             sg13g2_buf_1)
+         27 sg13g2_buf_1.
+
+   K5    The ECO timed its last changes on placement   Serious   The ECO extracts its result again and     ECO log and sign-off slack of run
+         estimates and routed them after its last                repeats repair and reroute while setup    22s (ECO against sign-off, Table 8
+         extraction. On the development build its                is under 0.28 ns or hold under 0.083 ns.  of the run record)
+         view read +0.338 ns before that reroute and
+         +0.150 ns after it.
+
+   K6    The ECO's first round stopped with EST-0104,  Serious   The round removes the fillers before it   ECO log of run 22
+         because it removed the fillers that the ECO             reads the extraction.
+         had placed and joined to the supplies after
+         reading the extraction.
+
+   K7    Six wide-rule nets from upper buffers in the  Serious   Each region buffer beyond a row is moved  Own clock checks and the clock
+         band to region buffers beyond an SRAM row               into the row's nearest gap              estimate check, run 22s
+         were routed round the row's end (up to                  (specification 12.5).
+         1.5 mm more than their Steiner trees), which
+         made the routed tree 0.2 ns wider than the
+         estimate and set the latest register and the
+         lead of block banks 4 and 6.
    ====  ============================================  ========  ========================================  ====================================
