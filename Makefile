@@ -175,6 +175,13 @@ CLOCK_ESTIMATE_ROUTED    = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final
 clock-estimate:
 	scripts/clock_estimate.sh $(CLOCK_ESTIMATE_SETTINGS) $(CLOCK_ESTIMATE_TREE) $(CLOCK_ESTIMATE_ROUTED)
 
+# Steiner against routed length of every clock net, for tracing the estimate
+.PHONY: clock-net-lengths
+clock-net-lengths: $(RELEASE_STAGE)
+	mkdir -p build
+	LENGTH_DB=$(FINAL_RESULTS)/6_final.odb LENGTH_OUT=build/clock_net_lengths.tsv \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/clock_net_lengths.tcl
+
 clock-estimate-old:
 	mkdir -p build/clock_estimate_old
 	! OUT=build/clock_estimate_old scripts/clock_estimate.sh flow/parasitics.tcl $(CLOCK_ESTIMATE_TREE) \
