@@ -23,8 +23,10 @@ topi_ovl_1_0,bench_frame_width,1920
 topi_ovl_1_0,cell_area_um2,897188
 topi_ovl_1_0,core_area_um2,4.40795e+06
 topi_ovl_1_0,die_area_um2,4.50211e+06
+topi_ovl_1_0,die_aspect,1.59115
 topi_ovl_1_0,excepted_endpoints,1764
 topi_ovl_1_0,exceptions,35
+topi_ovl_1_0,frame_cycles_1080p,1.03729e+06
 topi_ovl_1_0,hold_slack_ns,0.05608
 topi_ovl_1_0,max_delays_ns,48.695
 topi_ovl_1_0,period_ns,8.695
@@ -39,8 +41,10 @@ topi_ovl_1_1,bench_frame_width,1920
 topi_ovl_1_1,cell_area_um2,897188
 topi_ovl_1_1,core_area_um2,4.40795e+06
 topi_ovl_1_1,die_area_um2,4.50211e+06
+topi_ovl_1_1,die_aspect,1.59115
 topi_ovl_1_1,excepted_endpoints,1764
 topi_ovl_1_1,exceptions,35
+topi_ovl_1_1,frame_cycles_1080p,1.03729e+06
 topi_ovl_1_1,hold_slack_ns,0.068297
 topi_ovl_1_1,max_delays_ns,48.695
 topi_ovl_1_1,period_ns,8.695
