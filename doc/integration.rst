@@ -13,8 +13,8 @@ own IEEE 1149.1 test access port, eight scan chains and a memory BIST engine. Th
 and registers are given in the Topi-OVL Specification and the Topi-OVL Interface.
 
 The block is one flat hard macro in IHP SG13G2 of 2,676.48 by 1,682.10 um. It uses Metal1 to
-Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0, signed off in run 21 from
-a clean checkout of commit abf4c85 with an empty build folder (section 10). The RTL is that of
+Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0 of run 22s, built and checked
+from a clean checkout of commit 840af38 with an empty build folder (section 10). The RTL is that of
 commit f3e4051, as in releases 1.0 and 1.1.
 
 Release 2.0 is the same netlist placed and routed again. Its pins, their shapes, layers and order
@@ -36,37 +36,38 @@ in its timing alone:
 Table 1 compares the Liberty views of the two releases, as ``scripts/liberty_arcs.py`` lists
 them, grouped by interface. Each figure is the range over the group's ports of the worst value of
 each table (rise and fall), and the difference is that of release 2.0 less release 1.1, port by
-port. Release 1.1's views are those of run 21b and release 2.0's those of run 21's database.
+port. Release 1.1's views are those of run 22b and release 2.0's those of run 22s.
 
 .. table:: Table 1. Liberty arcs, release 2.0 against release 1.1, slow corner (ns)
 
    =======================  ===============  ================  ================  =================
    Ports                    Arc              Release 1.1       Release 2.0       Difference
    =======================  ===============  ================  ================  =================
-   clk_video                earliest tree    1.903 to 1.907    1.951 to 1.958    +0.044 to +0.055
-   clk_video                latest tree      2.202 to 2.257    2.456 to 2.490    +0.233 to +0.254
-   clk_ring                 earliest tree    0.788 to 0.811    0.830 to 0.875    +0.042 to +0.064
-   tck                      latest tree      0.965 to 1.073    0.834 to 0.898    -0.176 to -0.131
-   Fetch inputs (126)       setup            -1.089 to -0.658  -1.132 to -0.755  -0.406 to +0.125
-   Fetch inputs             hold             1.041 to 1.332    1.129 to 1.579    -0.049 to +0.493
-   Background inputs (63)   setup            -1.040 to -0.570  -1.152 to -0.837  -0.582 to +0.133
-   m_out_tready             setup            0.567 to 0.605    0.278 to 0.379    -0.327 to -0.188
-   Stream outputs (63)      clock-to-output  3.812 to 4.756    3.933 to 5.023    -0.404 to +0.596
-   Ready outputs (3)        clock-to-output  3.755 to 4.163    3.828 to 4.273    -0.005 to +0.245
-   Ring inputs (17)         setup            0.706 to 1.570    0.478 to 1.380    -0.683 to -0.006
-   Ring outputs (17)        clock-to-output  2.943 to 3.451    2.590 to 3.534    -0.461 to +0.162
-   scan_out (8)             clock-to-output  3.980 to 5.394    4.302 to 5.039    -0.802 to +0.661
-   TAP inputs (2)           setup            0.497 to 0.706    0.326 to 0.672    -0.237 to +0.045
+   clk_video                earliest tree    1.903 to 1.907    1.955 to 1.962    +0.048 to +0.060
+   clk_video                latest tree      2.202 to 2.257    2.307 to 2.344    +0.087 to +0.105
+   clk_ring                 earliest tree    0.788 to 0.811    0.819 to 0.864    +0.031 to +0.053
+   tck                      latest tree      0.965 to 1.073    0.793 to 0.854    -0.220 to -0.172
+   Fetch inputs (126)       setup            -1.089 to -0.658  -1.141 to -0.767  -0.444 to +0.163
+   Fetch inputs             hold             1.041 to 1.332    1.134 to 1.583    -0.049 to +0.499
+   Background inputs (63)   setup            -1.040 to -0.570  -1.141 to -0.771  -0.571 to +0.199
+   m_out_tready             setup            0.567 to 0.605    0.248 to 0.314    -0.357 to -0.253
+   Stream outputs (63)      clock-to-output  3.812 to 4.756    3.896 to 5.027    -0.437 to +0.612
+   Ready outputs (3)        clock-to-output  3.755 to 4.163    3.838 to 4.257    +0.016 to +0.229
+   Ring inputs (17)         setup            0.706 to 1.570    -0.037 to 1.390   -1.088 to -0.056
+   Ring outputs (17)        clock-to-output  2.943 to 3.451    2.576 to 3.514    -0.475 to +0.239
+   scan_out (8)             clock-to-output  3.980 to 5.394    4.313 to 5.073    -0.811 to +0.578
+   TAP inputs (2)           setup            0.497 to 0.706    0.384 to 0.734    -0.179 to +0.107
    =======================  ===============  ================  ================  =================
 
 The ``clk_video`` tree of release 2.0 starts behind the port buffer, and its latest sink arrives
-about 0.24 ns later than in release 1.1 at the slow corner (0.12 ns at the fast corner). The
-motion interpolator, which shares the tree, must be balanced against release 2.0's figures. The
-per-port differences follow from the new placement of each port's logic behind its fixed buffer.
-At the fast corner ``m_out_tready`` has a setup of -0.061 to -0.044 ns against +0.063 ns in
-release 1.1, and the fetch and ring inputs need up to 0.19 and 0.32 ns more hold. Every budget of
-the specification is still met in every mode at every corner inside the block (section 10). The
-full listings at each corner are made by running the script on the two releases' views.
+about 0.1 ns later than in release 1.1 at the slow corner (0.05 ns at the fast corner), against
+0.24 ns in the first build of release 2.0 (run 21). The motion interpolator, which shares the tree,
+must be balanced against release 2.0's figures. The per-port differences follow from the new
+placement of each port's logic behind its fixed buffer. At the fast corner ``m_out_tready`` has a
+setup of -0.048 to -0.042 ns against +0.063 ns in release 1.1, and the fetch inputs need up to
+0.20 ns more hold. Every budget of the specification is still met in every mode at every corner
+inside the block (section 10). The full listings at each corner are made by running the script on
+the two releases' views.
 
 Each table of measured figures names the release and the run that they come from. Figures that
 release 1.1 does not change are left with run 18 where the text says so.
@@ -172,22 +173,30 @@ check must fail, and it did. For shift, Table 4 also gives the range of the ring
    19      slow      2.105     2.264     0.396     1.954 to 2.264   release 1.1, shift
    19      typical   1.400     1.491     0.241     1.270 to 1.482
    19      fast      1.004     1.089     0.189     0.900 to 1.052
-   21      slow      2.167     2.427     0.513     --               release 2.0, func
+   21      slow      2.167     2.427     0.513     --               release 2.0, first build, func
    21      typical   1.441     1.656     0.387     --
    21      fast      1.034     1.220     0.308     --
-   21      slow      2.171     2.427     0.513     2.133 to 2.387   release 2.0, shift
+   21      slow      2.171     2.427     0.513     2.133 to 2.387   release 2.0, first build, shift
    21      typical   1.442     1.656     0.387     1.389 to 1.559
    21      fast      1.035     1.220     0.308     0.988 to 1.106
+   22s    slow      2.160     2.300     0.382     --               release 2.0, func
+   22s    typical   1.436     1.555     0.281     --
+   22s    fast      1.031     1.131     0.215     --
+   22s    slow      2.164     2.385     0.468     2.112 to 2.385   release 2.0, shift
+   22s    typical   1.437     1.559     0.286     1.372 to 1.559
+   22s    fast      1.031     1.131     0.215     0.974 to 1.108
    ======  ========  ========  ========  ========  ===============  ======================================
 
-Release 2.0 builds the same tree behind the ``clk_video`` port buffer, and sizes the ring
-registers' shift feed on it (12 buffers in run 21). Its ring registers arrive inside the range of
-the video registers at every corner, so its shift figures equal its func figures. Its skew is
-wider than release 1.1's, 0.513 ns at the slow corner, set by one leaf group of
-``u_config_sync.active_config`` registers (2.427 ns) against the clock pin of tile bank 1 (1.914
-ns), and its register mean is 2.168 ns. The SRAM clock pins of release 2.0 lead the register mean
-by -0.037 to 0.253 ns at the slow corner, so block banks 4 and 6 fall outside the planned 0.1 to
-0.3 ns lead. The rest of this section describes release 1.1.
+Release 2.0 builds the same tree behind the ``clk_video`` port buffer, sizes the ring registers'
+shift feed on it (12 buffers) and places the six region buffers beyond an SRAM row in the row's
+gaps (Topi-OVL Specification, section 12.5). In func its latest sinks are the read registers of
+tile bank 0 (2.300 ns at the slow corner), its register mean is 2.160 ns and its skew 0.382 ns.
+In shift the ring registers arrive at 2.112 to 2.385 ns at the slow corner, the latest sinks of
+the mode, and the skew is 0.468 ns. The SRAM clock pins lead the register mean by 0.100 to
+0.243 ns at the slow corner, inside the planned 0.1 to 0.3 ns, with block bank 4 at the lower end.
+The first build of release 2.0 (run 21) had 0.513 ns of skew and two SRAMs outside that lead,
+because six trunk nets were routed round the ends of the SRAM rows. The rest of this section
+describes release 1.1.
 
 In func the ring registers are clocked by ``clk_ring`` and are not sinks of the tree. Release 1.1
 changes the func tree only through the 117 wide-rule clock nets, and its latest arrival is 23 to
@@ -211,54 +220,55 @@ The block has one supply (VDD, 1.2 V) and one ground (VSS). The SRAM array suppl
 inside the block. Each rail is fed only at five TopMetal1 pads of 10 by 10 um at the die edge,
 three on the north edge and two on the south edge, each on the end of one of the block's TopMetal1
 straps. The chip connects its TopMetal2 grid to these pads, and nothing of the block is on
-TopMetal2. The pads and their currents in the virus run of release 2.0 (run 21) are given in
+TopMetal2. The pads and their currents in the virus run of release 2.0 (run 22s) are given in
 Table 5.
 
-.. table:: Table 5. Supply taps, release 2.0 (run 21), virus run at the typical corner
+.. table:: Table 5. Supply taps, release 2.0 (run 22s), virus run at the typical corner
 
    ====  ======  =========  =========  ==========  =====
    Rail  Edge    x (um)     y (um)     Current     Share
    ====  ======  =========  =========  ==========  =====
-   VDD   north      480.08   1,677.10    17.38 mA  28.5%
+   VDD   north      480.08   1,677.10    17.40 mA  28.5%
    VDD   north    1,380.08   1,677.10    13.35 mA  21.9%
-   VDD   north    2,280.08   1,677.10     8.56 mA  14.0%
+   VDD   north    2,280.08   1,677.10     8.54 mA  14.0%
    VDD   south      680.08       5.00     9.23 mA  15.1%
-   VDD   south    1,980.08       5.00    12.53 mA  20.5%
-   VSS   north      430.08   1,677.10    17.62 mA  28.9%
+   VDD   south    1,980.08       5.00    12.52 mA  20.5%
+   VSS   north      430.08   1,677.10    17.64 mA  28.9%
    VSS   north    1,330.08   1,677.10    13.91 mA  22.8%
-   VSS   north    2,230.08   1,677.10     7.70 mA  12.6%
+   VSS   north    2,230.08   1,677.10     7.69 mA  12.6%
    VSS   south      630.08       5.00    10.73 mA  17.6%
-   VSS   south    2,030.08       5.00    11.09 mA  18.2%
+   VSS   south    2,030.08       5.00    11.08 mA  18.1%
    ====  ======  =========  =========  ==========  =====
 
 The coordinates are the centres of the pads, with the origin at the lower-left corner of the die.
-The five currents of each rail add up to 61.05 mA, the run's 73.26 mW over 1.2 V. Every tap
-current is within 0.5 mA of release 1.1's (run 19). The north-west tap carries the most, as it is
-nearest to the search array. At 1.25 times the virus power the north-west taps carry 21.7 mA (VDD)
-and 22.0 mA (VSS), and the chip's grid and its TopMetal2 vias must be sized for that.
+The five currents of each rail add up to 61.04 mA (VDD) and 61.05 mA (VSS), the run's 73.24 mW
+over 1.2 V. Every tap current is within 0.5 mA of release 1.1's (run 19). The north-west tap
+carries the most, as it is nearest to the search array. At 1.25 times the virus power the
+north-west taps carry 21.8 mA (VDD) and 22.1 mA (VSS), and the chip's grid and its TopMetal2 vias
+must be sized for that.
 
 The specification's limit for static IR drop is 24 mV on each rail at 1.25 times the virus power.
 It covers the block's grid from the TopMetal1 pads down, and the drop in the chip's grid adds to
-it. The drops of release 2.0 (run 21) are given in Table 6. They are solved at each run's own
+it. The drops of release 2.0 (run 22s) are given in Table 6. They are solved at each run's own
 power with the pads held at the supply, and scaled by 1.25. The IR-map script draws the maps into
-``build/ir``, and the run records keep those of run 21 (``runs/ir``).
+``build/ir``, and the run records keep those of run 22s (``runs/ir``).
 
-.. table:: Table 6. Static IR drop, release 2.0 (run 21), typical corner
+.. table:: Table 6. Static IR drop, release 2.0 (run 22s), typical corner
 
    ========  ====  =========  ========  ============  ===================
    Run       Rail  Power      Drop      Drop x1.25    Worst point (um)
    ========  ====  =========  ========  ============  ===================
-   virus     VDD   73.255 mW  10.27 mV  12.84 mV      (12.0, 786.7)
-   virus     VSS   73.255 mW  9.16 mV   11.45 mV      (674.6, 850.8)
-   workload  VDD   55.813 mW  8.50 mV   10.62 mV      (2,654.4, 15.1)
-   workload  VSS   55.813 mW  7.51 mV   9.39 mV       (674.6, 850.8)
-   BIST      VDD   55.624 mW  8.52 mV   10.65 mV      (2,654.4, 15.1)
-   BIST      VSS   55.624 mW  6.69 mV   8.36 mV       (672.5, 850.5)
+   virus     VDD   73.244 mW  10.90 mV  13.63 mV      (14.4, 544.3)
+   virus     VSS   73.244 mW  9.30 mV   11.63 mV      (674.6, 850.8)
+   workload  VDD   55.768 mW  8.49 mV   10.62 mV      (2,654.4, 15.1)
+   workload  VSS   55.768 mW  7.65 mV   9.56 mV       (674.6, 850.8)
+   BIST      VDD   55.627 mW  8.52 mV   10.65 mV      (2,654.4, 15.1)
+   BIST      VSS   55.627 mW  6.81 mV   8.52 mV       (674.6, 850.8)
    ========  ====  =========  ========  ============  ===================
 
 In the virus run the worst VDD point is at the west edge, among the fixed input port buffers of
-the fetch streams (``port_buffer_s_next_tdata_42``), which toggle with full-scale noise on every
-input and stand in a column beside their pins, about 800 um from the nearest tap. In the other two
+the fetch streams, which toggle with full-scale noise on every input and stand in a column beside
+their pins, about 800 um from the nearest tap. In the other two
 runs it is at the south-east corner, beside the clock port buffer and the first buffers of the
 trunk and of the ring clock's feed, which switch in every cycle of every run. The worst VSS point
 lies in the west of the band, among the search array's cells. Release 1.1 had 13.67 mV (VDD) and
@@ -619,70 +629,71 @@ database of release 2.0.
 Sign-off covers three modes (func, shift and bist) at the slow corner (slow_1p08V_125C) for setup
 and hold, the fast corner (fast_1p32V_m40C) for hold and the typical corner (typ_1p20V_25C) for
 power and IR drop, with extracted parasitics and 5% derates. Release 2.0 has its own sign-off
-configuration, which adds the frozen check against release 1.1's pin view. Release 1.1 stays
-signed off by run 19, and again by run 21b at commit abf4c85 (SIGNOFF PASS, 30 checks passed,
-every own check passing).
+configuration, which adds the frozen check against release 1.1's pin view. Each release signs
+off under a name of its own (``topi_ovl``, ``topi_ovl_1_1`` and ``topi_ovl_1_0``), so that each
+has its own figures in the record. Release 1.1 stays signed off by run 19, and again at commit
+3e51e73 (run 22b).
 
-Release 2.0 is not signed off. Its release run, run 21r (``make signoff SIGNOFF_FLAGS=--release``
-at commit 126d2c9, on the database that run 21 built from an empty build folder at abf4c85), passed
-29 checks and failed ``parasitics``, whose extraction splits the routed tie net ``spare_51_low`` of
-spare group 51 in two, although the same command's routing check finds no open on it and LVS
-passes. The item stands in ``signoff/pending`` as a fault of the command, and with it the command
-ended with SIGNOFF OPEN (run 21o). The checks of run 21r are given in Table 14.
+Release 2.0 was built and checked by run 22s, ``make signoff`` in a fresh clone of commit 840af38
+with an empty build folder. The command ended with SIGNOFF OPEN: 29 checks passed, and
+``parasitics`` is open on one item, the routed tie net ``spare_51_low`` of spare group 51, which
+the extraction's wire ordering leaves in two pieces, although the wire is joined, the same
+command's routing check finds no open on it and LVS passes. The item stands in
+``signoff/pending`` as a fault of the command, with the spare check's ties standing in. So the
+release is not signed off, and the release bars, which allow nothing open, fail on that item
+alone. The checks of run 22s are given in Table 14.
 
-.. table:: Table 14. Sign-off state, release 2.0 (run 21r)
+.. table:: Table 14. Sign-off state, release 2.0 (run 22s)
 
    ===================================  ========  ==========================================================
    Check                                State     Figure
    ===================================  ========  ==========================================================
    Bench, gate-level runs, equivalence  pass      22 of 22 gate-level runs
    RTL next-state check                 pass
-   Coverage, mutants                    pass      99.8% of lines, 27 of 30 and 17 of 20 mutants
+   Coverage, mutants                    pass      99.8% of lines, 30 of 30 and 18 of 20 mutants (27 and 17
+                                                  by the design's bench alone, as counted at a release)
    Clock-domain crossings               pass
-   Setup and hold                       pass      +0.135 ns setup, +0.085 ns hold, every mode and corner
-   Static IR drop (sign-off)            pass      6.8 mV (0.57%) on VDD at 71.58 mW
+   Setup and hold                       pass      +0.371 ns setup, +0.083 ns hold, every mode and corner
+   Static IR drop (sign-off)            pass      6.66 mV (0.56%) on VDD at 71.57 mW
    Antennas                             pass      no net over a rule
-   DRC                                  pass      no marker of the kit's rules (density not checked)
+   DRC                                  pass      no marker of the kit's 862 rules (density not checked)
    Routing, LVS                         pass      no open, short or rule marker, and the layout matches the
                                                   netlist
-   Parasitics                           fail      every loaded net extracted but ``spare_51_low``, which the
+   Parasitics                           open      every loaded net extracted but ``spare_51_low``, which the
                                                   extraction splits (tool row in ``signoff/pending``)
    Slew, capacitance, fanout            pass      no pin over its limit, every output behind a port buffer
-   Clock-pin slew, port skew            pass      69 ps clock-pin slew, port skew 0.143 ns in func and bist
-                                                  and 0.279 ns in shift
+   Clock-pin slew, port skew            pass      67 ps clock-pin slew, port skew 0.127 ns in func and bist
+                                                  and 0.199 ns in shift
    Frozen against release 1.1           pass      ports, pins, pin order and outline unchanged
-   Figures against the record           pass      the figures of run 21's record run, the same database
-   Clock insertion and skew             pass      2.427 / 0.513 ns in func and shift at the slow corner
-   Virus to workload power ratio        pass      1.341 on the final netlist, at least 1.3
+   Figures against the record           pass      20 of 20 figures of run 22's record, within 2%
+   Clock insertion and skew             pass      2.300 / 0.382 ns in func, 2.385 / 0.468 ns in shift, slow
+   Virus to workload power ratio        pass      1.342 on the final netlist, at least 1.3
    Timing models against the timer      pass      every arc within 1 ps of the timer at the three corners
    ===================================  ========  ==========================================================
 
 The last three rows come from the project's own checks and the hand-off target. Against release
-1.1, setup fell from +0.265 ns to +0.135 ns and hold rose from +0.068 ns to +0.085 ns. The port
-skew in shift rose from 0.181 ns to 0.279 ns, set by the same ``u_config_sync`` leaf group as the
-tree's skew.
+1.1, setup rose from +0.265 ns to +0.371 ns and hold from +0.068 ns to +0.083 ns.
 
-The project's own checks on the final netlist and database of release 2.0 in run 21r are given in
-Table 15.
+The project's own checks on the final netlist and database of release 2.0 in run 22s are given in
+Table 15. Every one passed.
 
-.. table:: Table 15. Own checks, release 2.0 (run 21r)
+.. table:: Table 15. Own checks, release 2.0 (run 22s)
 
    ==========================  ========  ========================================================================
    Check                       State     Figure
    ==========================  ========  ========================================================================
    Scan shift and capture      pass      8 chains of 812 flops, no wrong bit in shift, capture or unload
    BIST from the TAP           pass      a stuck bit and a bridge in each of the 11 memories, each reported alone
-   IR maps                     pass      12.88 mV at most at 1.25 times the power (virus, VDD)
-   Power ratio                 pass      1.341 on standard cells, virus run of 46,660 cycles
-   Clock tree                  pass      2.427 / 0.513 ns slow, 1.656 / 0.387 ns typical, 1.220 / 0.308 ns fast
-   Clock tree in shift         pass      the same as in func, the ring registers inside the range
-   Port buffers                fail      one buffer within 15.5 um of each pin, but three output buffers are
-                                         no longer FIRM
-   Port buffers, moved         pass      fails as required with one buffer moved 100 um
+   IR maps                     pass      13.63 mV at most at 1.25 times the power (virus, VDD)
+   Power ratio                 pass      1.342 on standard cells, virus run of 46,660 cycles
+   Clock tree                  pass      2.300 / 0.382 ns slow, 1.555 / 0.281 ns typical, 1.131 / 0.215 ns fast
+   Clock tree in shift         pass      2.385 / 0.468 ns slow, 1.559 / 0.286 ns typical, 1.131 / 0.215 ns fast
+   Port buffers                pass      one buffer within 15.5 um of each pin, at the floorplan's cell and place
+   Port buffers, two faults    pass      fails as required with one buffer moved 100 um and with one resized
    Spare cells                 pass      368 in 69 groups, every cell within 196.5 um, ties and supplies whole
    Spare cells, two faults     pass      fails as required with one input open and with one group removed
-   Clock estimate              fail      latest register -0.129 ns against the routed tree, over 0.1 ns
-   Clock estimate, old values  pass      fails as required, +0.394 ns with release 1.x's clock wire values
+   Clock estimate              pass      +0.047 ns latest and +0.055 ns earliest register against the routed tree
+   Clock estimate, old values  pass      fails as required with release 1.x's clock wire values
    Reset to known outputs      pass      no control output unknown after reset
    Random memory state         pass      4 runs from random SRAM contents
    Floorplan and scan          pass      13 of 13 items
