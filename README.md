@@ -11,30 +11,27 @@ SG13G2 at 115 MHz with OpenROAD-flow-scripts.
 
 ![Routed design](runs/topi_ovl_routed.png)
 
-The picture shows the routed block of release 2.0 (run 21): the north and
+The picture shows the routed block of release 2.0 (run 22s): the north and
 south SRAM strips, each with its edge row facing a channel and its inner row
 facing the band, the logic band between them with the search array at the
 west pins, and the clock entry at the south-east corner.
 
 ## Status
 
-Release 2.0 is built but not signed off. Run 21 built it from an empty
-build folder at commit abf4c85, and its release run (run 21r, `make signoff
-SIGNOFF_FLAGS=--release` at commit 126d2c9, every stage kept) passed 29 of
-the sign-off command's checks, `frozen` against release 1.1's pins, pin
-order and outline among them, and failed one: the parasitics check's
-extraction splits the routed tie net of one spare group in two, although
-the command's own routing check and LVS pass on it. That item stands in
-`signoff/pending` as a fault of the command (`tool:`), with the spare
-check's ties standing in. With that row the command ended with `SIGNOFF
-OPEN topi_ovl: 29 passed; open: parasitics` at commit bd1333c (run 21o),
-and the release bars fail. Two own checks fail as well: three output port
-buffers lost their fixed status in the global route stage's repair (they
-stand where the floorplan put them), and the clock tree stage's estimate
-reads the routed tree's latest sink 0.129 ns early, past the 0.1 ns of its
-check. Setup is met everywhere but with +0.135 ns at the slow corner, short
-of release 1.1's +0.265 ns. Release 1.1 (run 19, and run 21b at abf4c85)
-remains the signed-off release.
+Release 2.0 is built and checked, and it is not signed off, because of one
+fault of the sign-off command. Run 22s ran `make signoff` in a fresh clone
+of commit 840af38 with an empty build folder. It built the level in 76
+minutes on 8 threads, and the command ended with `SIGNOFF OPEN topi_ovl: 29
+passed; open: parasitics`. Every own check passed, and the hand-off views
+were written with a manifest that names 840af38 with a clean tree. The one
+open item is the parasitics check's extraction, whose wire ordering splits
+the routed tie net of spare group 51 in two, although the wire is joined
+and the same command's routing check and LVS pass on it
+(`runs/release-2.0.rst`, section 8.1). It stands in `signoff/pending` as a
+fault of the command (`tool:`), with the spare check's ties standing in.
+With it open the release bars, which allow nothing open, fail. Setup is
++0.371 ns and hold +0.083 ns in every mode and corner, above release 1.1's
++0.265 and +0.068 ns. Release 1.1 (run 19) remains the signed-off release.
 
 Release 2.0 (`runs/release-2.0.rst`) places and routes the netlist of
 release 1.0 again with what a metal-only revision could not change. It
@@ -47,11 +44,13 @@ pins, shapes and size (`scripts/lef_compare.py`). What changed from release
 | Change | Reason |
 |---|---|
 | 69 fixed groups of spare cells (368 cells, 4,757 um2), made at the floorplan | release 1.1 held no spare, so a change of function after tape-out needed every layer again |
-| One fixed buffer beside every signal pin, made at the floorplan | input buffers stood where placement left them, and the ECO added the `scan_out` buffers after scan stitching |
+| One fixed buffer beside every signal pin, made at the floorplan and fixed again at its place after each repair | input buffers stood where placement left them, and the ECO added the `scan_out` buffers after scan stitching |
 | The ring mux's shift input taken off the video tree before it is built | release 1.1's `clock_branch_275` drove nothing |
 | The ring shift feed sized by the flow on the tree just built (12 buffers) | release 1.1's feed had been set on another run's tree and shortened by hand |
+| Region buffers beyond an SRAM row moved into the row's gaps | six trunk nets were routed round the row ends, 0.24 ns late at their sinks and unseen by the estimate (run 21) |
 | Clock-net estimates fitted again on release 1.1's extraction | the clock tree stage's estimate read the routed tree 0.535 ns late (run 19c) |
-| `sg13g2_buf_1` left out of repair, ECO margins of 0.30 ns setup and 0.10 ns hold | release 1.1's worst setup paths ran through `buf_1` fanout buffers driving 100 to 200 fF |
+| `sg13g2_buf_1` left out of repair, ECO included, and a 0.30 ns setup margin for repair after the tree | release 1.1's worst setup paths ran through `buf_1` fanout buffers driving 100 to 200 fF |
+| ECO margins of 0.30 ns setup and 0.10 ns hold, repeated on its own final routes | the routes of the ECO's last repair cost run 21's worst path 0.16 ns after its last extraction |
 
 Spares for the next change in metal are listed in Table 2 of
 `runs/release-2.0.rst` by cell and kind. Every group starts with an
@@ -61,89 +60,86 @@ instance is named `spare_<group>_<position>_<cell>` and its group's tie nets
 within 200 um of a group's centre, but the nearest spare of one type can be
 up to about 550 um away (specification, section 12.7).
 
-Run 21 made `make signoff SIGNOFF_FLAGS="--record --release"` in a fresh
-clone of abf4c85 with an empty build folder. The flow built every stage in
-one invocation (about 85 minutes on 8 threads), but the command refused
-the sign-off step (`SIGNOFF ERROR: CI and releases compare figures with the
-record; write it in a run of your own`). The record was then written by a
-run of its own on run 21's database, committed as 126d2c9, and run 21r ran
-the release in the same clone at that commit with every stage kept.
+The record that sign-off compares with was written on run 22, a build of
+the same flow from the clock tree stage on, by a run of its own, and
+committed as 840af38 before run 22s. Each release has its own rows in
+`runs/signoff.csv` under its own sign-off name (`topi_ovl`, `topi_ovl_1_1`,
+`topi_ovl_1_0`).
 
 Release 1.1 (`runs/release-1.1.rst`), release 1.0 rewired in metal alone,
 is still built by `make metal-finish` and signed off by `make signoff
 RELEASE=1.1`, and release 1.0 (`runs/release-1.0.rst`) by `make finish` and
 `make signoff RELEASE=1.0`. Neither depends on a file of release 2.0, and
-at commit abf4c85 both kept every stage of a build made at 4af6f3f and
-signed off again (runs 21b and 21c). The RTL is frozen at commit f3e4051
+at commit 3e51e73 both kept every stage of a build made at 4af6f3f and
+were signed off again (runs 22b and 22c, `runs/runs.rst`). The RTL is frozen at commit f3e4051
 (specification, section 1). The design review holds the changes C1 to C12
 and their findings. The die is 2,676.48 by 1,682.10 um (4.502 mm2), with a
 core of 2,656.32 by 1,659.42 um from (10.08, 11.34).
 
 The following table gives the targets and the measured results of release
-2.0, from run 21's sign-off command at its default corners and modes unless
-a script is named. Earlier runs are listed with their commits in
-`runs/runs.rst`.
+2.0, from run 22s (commit 840af38) and its sign-off command at its default
+corners and modes unless a script is named. Earlier runs are listed with
+their commits in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells (synthesis) | about 33,000 | 34,588 at SEARCH_SHIFTS 27 (run 1: 33,240) | run 21r, sign-off size |
-| Frame time, 1080p projection | 1,100,000 cycles | 1,037,289 (61,469 cycles for 1920x64) | run 21r, sign-off bench workload |
-| Background to output latency | 16 cycles | 8 cycles, fixed | run 21r, sign-off bench workload and backpressure |
-| Utilization after scan swap | 54% | 54.3%, 54.2% without the spares | run 21, `make check-floorplan` |
-| Scan chains | 8, lengths within one | 8 of 812 flops, no spare in a chain | run 21, `make check-floorplan` |
-| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 21r, sign-off frozen and `make lef-compare` |
-| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.135 ns in func and bist, met everywhere, aim missed (release 1.1: +0.265) | run 21r, sign-off |
-| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.085 ns, shift at the fast corner (release 1.1: +0.068) | run 21r, sign-off |
-| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.427 / 0.513, typical 1.656 / 0.387, fast 1.220 / 0.308 ns (release 1.1: slow 2.212 / 0.344) | run 21r, `scripts/clock_tree.sh` |
-| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.427 / 0.513, typical 1.656 / 0.387, fast 1.220 / 0.308 ns, ring registers inside the video range; aim missed by 13 ps | run 21r, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
-| Clock tree stage estimate against the routed tree | 0.1 ns | latest register -0.129 ns, earliest +0.067 ns at the slow corner (fails; release 1.x values: +0.535 ns on release 1.1) | run 21r, `scripts/clock_estimate.sh` |
-| SRAM clock lead over the registers | 0.1 to 0.3 ns | -0.037 to 0.253 ns at the slow corner, outside the plan at block banks 4 (0.024 ns) and 6 (-0.037 ns) | run 21r, `scripts/clock_tree.sh` |
-| Clock-pin slew, typical corner | 150 ps | 69.1 ps | run 21r, sign-off |
-| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.5 um; every input tied in its group, every output open | run 21r, `make spare-check` |
-| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most; three output buffers no longer FIRM (fails) | run 21r, `make port-buffers` |
-| Static IR drop at virus power | 1.6% | 0.57% (6.8 mV on VDD) | run 21r, sign-off |
-| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 12.84 / 10.62 / 10.65 mV, VSS 11.45 / 9.39 / 8.36 mV | run 21r, `scripts/ir_maps.sh` |
-| Virus / workload standard-cell power | at least 1.3 | 1.341 on the final netlist (68.73 / 51.26 mW) | run 21r, `scripts/power_ratio.sh` |
-| Virus length | under 50,000 cycles | 46,660 | run 21r, `scripts/power_ratio.sh` |
-| BIST power | under the virus's | 55.61 mW against 73.25 mW | run 21r, `scripts/power_ratio.sh` |
-| Coverage, lines / branches | 90% | 99.8% / 99.3% (the design's bench, at the release bars) | run 21r, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 (90%), 17 (85%) by the design's bench; 30 and 18 with the fault bench (run at 4854cdf) | run 21r, sign-off |
-| Gate-level bench runs | all | 22 of 22 | run 21r, sign-off gatesim |
-| RTL against the netlist, equivalence | pass | pass, pass | run 21r, sign-off |
-| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 flops, every position, one capture edge and the unload without error | run 21r, `scripts/scan_shift.sh` |
-| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 21r, `scripts/reset_x.sh` |
-| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 21r, `scripts/bist_netlist.sh` |
-| Random memories after BIST and reset | model matched | 4 of 4 runs | run 21r, `scripts/state_fill.sh` |
-| Routing | clean | clean, no open or short | run 21r, sign-off |
-| Parasitics | every loaded net | all but `spare_51_low`, which the extraction splits (fails, `tool:` row in `signoff/pending`) | run 21r, sign-off |
-| LVS | clean | clean | run 21r, sign-off |
-| Antennas | clean | clean | run 21r, sign-off |
-| Electrical limits | none over | none over at any corner | run 21r, sign-off |
-| DRC | clean | clean, 0 markers (density not checked by the command) | run 21r, sign-off |
-| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner, manifest of commit 126d2c9 with a clean tree; a second hand-off of the database equal byte for byte | run 21r, `make handoff` |
+| Logic cells (synthesis) | about 33,000 | 34,588 at SEARCH_SHIFTS 27 (run 1: 33,240) | run 22s, sign-off size |
+| Frame time, 1080p projection | 1,100,000 cycles | 1,037,289 (61,469 cycles for 1920x64) | run 22s, sign-off bench workload |
+| Background to output latency | 16 cycles | 8 cycles, fixed | run 22s, sign-off bench workload and backpressure |
+| Utilization after scan swap | 54% | 54.3% | run 22s, `make check-floorplan` |
+| Scan chains | 8, lengths within one | 8 of 812 flops, no spare in a chain | run 22s, `make check-floorplan` |
+| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 22s, sign-off frozen and `make lef-compare` |
+| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.371 ns in func and bist (release 1.1: +0.265) | run 22s, sign-off |
+| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.083 ns in func and shift at the fast corner (release 1.1: +0.068) | run 22s, sign-off |
+| ECO's last view against sign-off, worst setup | aim 0.03 ns | +0.371 against +0.371 ns (run 21: +0.293 against +0.135) | run 22s, `5_4_eco.log` and sign-off |
+| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.300 / 0.382, typical 1.555 / 0.281, fast 1.131 / 0.215 ns (release 1.1: slow 2.212 / 0.344) | run 22s, `scripts/clock_tree.sh` |
+| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.385 / 0.468, typical 1.559 / 0.286, fast 1.131 / 0.215 ns | run 22s, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
+| Clock tree stage estimate against the routed tree | 0.1 ns | latest register +0.047 ns, earliest +0.055 ns at the slow corner (run 21: -0.129 and +0.067) | run 22s, `scripts/clock_estimate.sh` |
+| SRAM clock lead over the registers | 0.1 to 0.3 ns | 0.100 to 0.243 ns at the slow corner, block bank 4 at 0.100 ns | run 22s, `scripts/clock_tree.sh` |
+| Clock-pin slew, typical corner | 150 ps | 67.4 ps | run 22s, sign-off |
+| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.5 um; every input tied in its group, every output open | run 22s, `make spare-check` |
+| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 22s, `make port-buffers` |
+| Static IR drop at virus power | 1.6% | 0.56% (6.66 mV on VDD) | run 22s, sign-off |
+| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 13.63 / 10.62 / 10.65 mV, VSS 11.63 / 9.56 / 8.52 mV | run 22s, `scripts/ir_maps.sh` |
+| Virus / workload standard-cell power | at least 1.3 | 1.342 on the final netlist (68.72 / 51.22 mW) | run 22s, `scripts/power_ratio.sh` |
+| Virus length | under 50,000 cycles | 46,660 | run 22s, `scripts/power_ratio.sh` |
+| BIST power | under the virus's | 55.62 mW against 73.24 mW | run 22s, `scripts/power_ratio.sh` |
+| Coverage, lines / branches | 90% | 99.8% / 99.5% (99.3% by the design's bench alone, as counted at a release) | run 22s, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 18 with the fault bench; 27 (90%) and 17 (85%) by the design's bench alone, as counted at a release | run 22s, sign-off |
+| Gate-level bench runs | all | 22 of 22 | run 22s, sign-off gatesim |
+| RTL against the netlist, equivalence | pass | pass, pass | run 22s, sign-off |
+| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 flops, every position, one capture edge and the unload without error | run 22s, `scripts/scan_shift.sh` |
+| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 22s, `scripts/reset_x.sh` |
+| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 22s, `scripts/bist_netlist.sh` |
+| Random memories after BIST and reset | model matched | 4 of 4 runs | run 22s, `scripts/state_fill.sh` |
+| Routing | clean | clean, no open or short | run 22s, sign-off |
+| Parasitics | every loaded net | all but `spare_51_low`, which the extraction's wire ordering splits (open, `tool:` row in `signoff/pending`) | run 22s, sign-off |
+| LVS | clean | clean | run 22s, sign-off |
+| Antennas | clean | clean | run 22s, sign-off |
+| Electrical limits | none over | none over at any corner | run 22s, sign-off |
+| DRC | clean | clean, 0 markers of 862 rules (density not checked by the command) | run 22s, sign-off |
+| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner, manifest of commit 840af38 with a clean tree | run 22s, `make handoff` |
 
 Runs are listed in `runs/runs.rst` with a record of each.
 
-Weaknesses of release 2.0, listed in `runs/release-2.0.rst`: the setup
-margin is +0.135 ns, because fanout repair now builds its chains from
-`sg13g2_buf_2` up to the capacitance limit and the ECO's own view read the
-worst path 0.16 ns better than sign-off; the `clk_video` skew is 0.513 ns
-at the slow corner, set by one leaf group of `u_config_sync` and not by the
-shift feed; the clock tree stage's estimate reads the spread of the routed
-tree too narrow; three output port buffers lost their fixed status in the
-global route stage's repair; the nearest spare of one type can be about
-550 um away; the clock port buffer adds about 0.24 ns to the latest
+Weaknesses of release 2.0, listed in `runs/release-2.0.rst`: it is not
+signed off while the command's extraction splits `spare_51_low`; fanout
+repair still builds trees of `sg13g2_buf_2`, which the 0.30 ns repair
+margin sizes only on paths within it; block bank 4's SRAM clock leads by
+0.100 ns, at the edge of the plan; the ECO's rounds time new nets on
+placement estimates, so a design whose rounds run out keeps its best round
+and ends short of the floors; the nearest spare of one type can be about
+550 um away; the clock port buffer adds about 0.1 ns to the latest
 `clk_video` arrival of the Liberty views, which the chip must balance
 (integration notes, Table 1). Two mutant survivors, the load guard of the
 tile word register and a load enable of the BIST compare, cannot be told
 from the design at the ports and stay in the sign-off report
 (specification, Table 14), and the fault bench `topi_bist_fault_tb` that
 kills the other four is an extra bench, which sign-off does not count at a
-release, where the design's bench alone catches 27 of 30 and 17 of 20
-mutants. The flow's estimates of data paths are up to three times too
+release. The flow's estimates of data paths are up to three times too
 pessimistic in total negative slack (`runs/estimates-and-extraction.rst`).
 Release 1.0's own shift clock-tree check fails, as it did before release
-1.1 (run 21c).
+1.1 (run 22c).
 
 ## Building
 
@@ -167,8 +163,9 @@ Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
 | `make layout-image` | the picture above, from the routed database |
 | `make state-fill` | bench runs with random memories after BIST and at the video reset (`scripts/state_fill.sh`) |
 | `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`; for release 1.1 also the shift clock tree on release 1.0, which must fail, and the GDS of both releases compared layer by layer, with a moved cell that must fail; for release 2.0 also the port buffers, the spares and the clock estimate, each with its fault |
-| `make port-buffers`, `port-buffers-fault` | one fixed buffer within 50 um of every signal pin of release 2.0 (`scripts/port_buffer_check.tcl`), and the same check with one buffer moved 100 um, which must fail |
+| `make port-buffers`, `port-buffers-fault` | one fixed buffer within 50 um of every signal pin of release 2.0, at the floorplan's cell and place (`scripts/port_buffer_check.tcl`), and the same check with one buffer moved 100 um and with one resized, which must both fail |
 | `make clock-estimate`, `clock-estimate-old` | the clock tree stage's estimate of `clk_video` against the routed tree, within 0.1 ns at the slow corner (`scripts/clock_estimate.sh`), and the same with release 1.x's clock wire values, which must fail |
+| `make clock-net-lengths` | each clock net's Steiner against routed length on the release's final database (`scripts/clock_net_lengths.tcl`), for tracing the clock estimate |
 | `make spare-check` | the spare cells of release 2.0 on its final database (`scripts/spare_check.sh`), described below |
 | `make spare-check-fault` | the same check on a copy with one spare input left open and on a copy with one group removed, both of which must fail |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, scan chain order, SPEF at each corner and the constraints of every mode, in `build/handoff`, with a manifest and the Liberty views checked against the timer; two hand-offs of one database are equal byte for byte |
