@@ -737,10 +737,13 @@ and the LEF equal to release 1.1's pins. ``runs/signoff.csv`` holds run 22's
 figures, which run 22s met within 2%.
 
 With the ``tool:`` row open the release bars fail, since they allow nothing
-open. A release run (``make release``) was started on run 22s's database
-and stopped after its first checks, when the machine ran out of memory with
-four sign-off runs side by side and killed release 1.1's. It was not run
-again.
+open. A release run (``signoff run signoff/topi_ovl_2_0.toml --release``) was
+started twice on run 22s's database and stopped both times: first when the
+machine ran out of memory with four sign-off runs side by side, which also
+killed the sign-off of release 1.1 that was then run again, and then by
+hand at 8 GB of free memory, after ten checks had passed (design, size,
+structure, crossings, placement, bench, frozen, coverage, antenna and grid).
+No release run was completed.
 
 Releases 1.0 and 1.1 were signed off again with every stage kept (runs 22b
 and 22c). At b646af4 every check but ``record`` passed for both, with every
@@ -756,8 +759,8 @@ in the runs table.
 * Release 2.0 is not signed off. The sign-off command ends with SIGNOFF
   OPEN on its own fault, the extraction's split of ``spare_51_low``
   (section 8.1), which stays a ``tool:`` row in ``signoff/pending``, so the
-  release bars fail on that item. The release run on run 22s's database
-  was stopped, not completed (section 8.6).
+  release bars fail on that item. No release run on run 22s's database was
+  completed (section 8.6).
 * Fanout repair still builds its trees from ``sg13g2_buf_2``. The repair
   margin sizes them only on paths within 0.30 ns, so the worst path of run
   22 still holds five such stages, the largest driving 180 fF at 0.68 ns
