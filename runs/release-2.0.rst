@@ -750,8 +750,11 @@ and 22c). At b646af4 every check but ``record`` passed for both, with every
 own check passing but release 1.0's known shift clock-tree miss. Their
 record runs had not written the die aspect and the 1080p frame time, which
 only a run with the placement and goals checks measures, so those rows were
-added by such a run and committed as 3e51e73. The runs at 3e51e73 are given
-in the runs table.
+added by such a run and committed as 3e51e73. At 3e51e73 ``make signoff
+RELEASE=1.1`` ended with ``SIGNOFF PASS topi_ovl_1_1: 30 passed`` and every
+own check passing, and ``make signoff RELEASE=1.0`` with ``SIGNOFF PASS
+topi_ovl_1_0: 29 passed`` and every own check passing but its shift
+clock-tree check, as before. Both manifests name 3e51e73 with a clean tree.
 
 9 Open and unchecked
 --------------------
