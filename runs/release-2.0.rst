@@ -665,7 +665,14 @@ estimated, and the slower slew added 0.10 ns in the region buffer. A
 geometric detour model for the estimate was tried and dropped, because the
 router used a gap in a north row and none in the south rows, so congestion
 decides. The tree hook now moves each of these six region buffers into the
-row's nearest gap instead (specification, section 12.5). Table 12 gives the
+row's nearest gap instead (specification, section 12.5). The rule was tried
+on the clock tree stage alone (run 22g, 4 threads, on run 22d's placement).
+Judged on the merged y range of a row it missed ``clock_upper1_2``, whose
+buffer sits beside the accumulator's taller top, so it is judged against
+each macro. A trunk buffer added in the gap for each crossing put one
+stage more on the sinks below, and the feed sizing then estimated 0.506 ns
+of shift skew. Moving the region buffer itself keeps the stage count equal
+and estimated 0.401 ns, so that form was kept. Table 12 gives the
 figures before and after.
 
 .. table:: Table 12. Clock trees, run 21 against run 22 (slow corner unless named, ns)

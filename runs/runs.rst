@@ -55,6 +55,10 @@ standard-cell area, macros aside.
    21b   propagated   extracted   abf4c85, 4af6f3f's 1.1      sign-off       +0.265     0          +0.068  --        0      897,188     release-2.0.rst
    21c   propagated   extracted   abf4c85, 4af6f3f's 1.0      sign-off       +0.254     0          +0.056  0         0      897,188     release-2.0.rst
    21t   --           extracted   run 21's final database     extraction     --         --         --      --        --     --          release-2.0.rst
+   21f   ideal        estimated   run 21's placement          placement      -9.769 to  --         --      --        --     --          release-2.0.rst
+                                                                             +0.924
+   22g   propagated   estimated   22d's placement, c9b345b    clock tree     --         --         --      --        --     --          release-2.0.rst
+   22h   propagated   extracted   840af38, 22s's database     release, part  --         --         --      --        --     --          release-2.0.rst
    22d   propagated   extracted   2217d25 to ecd7003          ECO            +0.394     0          +0.101  0         --     --          release-2.0.rst
    22    propagated   extracted   ecd7003, 22d's placement    record         +0.371     0          +0.083  0         --     929,670     release-2.0.rst
    22s   propagated   extracted   840af38, fresh clone        sign-off       +0.371     0          +0.083  0         0      929,670     release-2.0.rst
@@ -96,7 +100,11 @@ run 21o ran the command again at bd1333c with the parasitics item pending. Runs
 21b and 21c signed off releases 1.1 and 1.0 again at commit abf4c85, every
 stage kept from a build at 4af6f3f.
 
-Run 21t extracted ``spare_51_low`` of run 21's final database again with
+Run 21f tried four ways of sizing the fanout trees on run 21's placement
+(the range of placed worst slack is given), none kept. Run 22g tried the
+row-gap rule of the clock tree hook on the clock tree stage alone. Run 22h
+is the two release runs on run 22s's database, both stopped before their
+end. Run 21t extracted ``spare_51_low`` of run 21's final database again with
 the sign-off check's settings, in the router's path order and in others, to
 trace the split of the parasitics check. Release 2.0's second build was
 developed on run 22d, whose synthesis,
