@@ -434,7 +434,7 @@ with the findings K1 to K3 of Table 8, and the runs of the second build added K4
          reading the extraction.
 
    K7    Six wide-rule nets from upper buffers in the  Serious   Each region buffer beyond a row is moved  Own clock checks and the clock
-         band to region buffers beyond an SRAM row               into the row's nearest gap              estimate check, run 22s
+         band to region buffers beyond an SRAM row               into the row's nearest gap                estimate check, run 22s
          were routed round the row's end (up to                  (specification 12.5).
          1.5 mm more than their Steiner trees), which
          made the routed tree 0.2 ns wider than the

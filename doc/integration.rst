@@ -179,12 +179,12 @@ check must fail, and it did. For shift, Table 4 also gives the range of the ring
    21      slow      2.171     2.427     0.513     2.133 to 2.387   release 2.0, first build, shift
    21      typical   1.442     1.656     0.387     1.389 to 1.559
    21      fast      1.035     1.220     0.308     0.988 to 1.106
-   22s    slow      2.160     2.300     0.382     --               release 2.0, func
-   22s    typical   1.436     1.555     0.281     --
-   22s    fast      1.031     1.131     0.215     --
-   22s    slow      2.164     2.385     0.468     2.112 to 2.385   release 2.0, shift
-   22s    typical   1.437     1.559     0.286     1.372 to 1.559
-   22s    fast      1.031     1.131     0.215     0.974 to 1.108
+   22s     slow      2.160     2.300     0.382     --               release 2.0, func
+   22s     typical   1.436     1.555     0.281     --
+   22s     fast      1.031     1.131     0.215     --
+   22s     slow      2.164     2.385     0.468     2.112 to 2.385   release 2.0, shift
+   22s     typical   1.437     1.559     0.286     1.372 to 1.559
+   22s     fast      1.031     1.131     0.215     0.974 to 1.108
    ======  ========  ========  ========  ========  ===============  ======================================
 
 Release 2.0 builds the same tree behind the ``clk_video`` port buffer, sizes the ring registers'

@@ -1074,7 +1074,7 @@ sign-off tool's port skew check). The west input registers and the east output r
 and cells, and the spread between them must stay under about 0.4 ns.
 
 13.5 Repair margins of release 2.0
----------------------------------
+----------------------------------
 
 Release 2.0 must keep at least the slack of release 1.1, 0.265 ns of setup and 0.068 ns of hold.
 The repairs after the clock tree and at global route work to a setup margin of 0.30 ns on their
