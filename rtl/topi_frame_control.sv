@@ -29,7 +29,30 @@ module topi_frame_control
   input  logic                  bg_head_last,
   input  logic                  bg_head_user,
   output logic                  bg_pop,
-  output logic                  bg_admit,
+
+  // Input readiness
+  input  logic                  prev_offer_first,
+  input  logic                  prev_offer_other,
+  input  logic [1:0]            prev_fill_next,
+  input  logic                  prev_frame_open_next,
+  input  logic                  next_offer_first,
+  input  logic                  next_offer_other,
+  input  logic [1:0]            next_fill_next,
+  input  logic                  next_frame_open_next,
+  input  logic                  bg_offer_first,
+  input  logic                  bg_offer_other,
+  input  logic                  bg_fill_next,
+  input  logic                  bg_frame_open_next,
+  input  logic                  pipe_en_next,
+  output logic                  take_first,
+  output logic                  prev_take_discard,
+  output logic                  next_take_discard,
+  output logic                  bg_take_discard,
+  output logic                  prev_take_more,
+  output logic                  next_take_more,
+  output logic                  bg_take_more,
+  output logic [9:0]            beats_last,
+  output logic [10:0]           lines_last,
 
   // Configuration and status
   input  logic                  config_ready,
@@ -97,8 +120,6 @@ module topi_frame_control
   logic                 bg_discard;
   logic                 frame_complete;
   logic                 size_change;
-  logic [9:0]           beats_last;
-  logic [10:0]          lines_last;
   logic                 src_line_end;
   logic                 src_frame_end;
   logic                 src_first;
@@ -129,7 +150,9 @@ module topi_frame_control
                      & next_head_valid & next_head_user
                      & bg_head_valid   & bg_head_user;
 
-  assign start_take = ~frame_active & pipe_en & heads_first & config_ready & ~bist_request;
+  // The configuration and BIST conditions were met when the three first
+  // beats were taken, so a frame whose first beats are in starts
+  assign start_take = ~frame_active & pipe_en & heads_first;
 
   assign lead_done = lead_count == LEAD_FULL;
   assign need_bg   = lead_done & bg_pending;
@@ -149,11 +172,82 @@ module topi_frame_control
   assign next_pop = src_take | next_discard;
   assign bg_pop   = bg_take | bg_discard;
 
-  // The background buffer takes a second beat only from the step before the
-  // first background step of a frame to its last one, so that no background
-  // beat waits behind another and the latency stays fixed.
-  assign bg_admit = frame_active & bg_pending & ~(bg_take & bg_frame_end)
-                  & (lead_done | (step_take & (lead_count == LEAD_LAST)));
+  // --------------------------------------------------------------------------
+  // State in the next cycle
+  // --------------------------------------------------------------------------
+
+  logic                 frame_active_next;
+  logic                 src_pending_next;
+  logic                 bg_pending_next;
+  logic [LEAD_BITS-1:0] lead_count_next;
+  logic                 need_bg_next;
+  logic                 step_next;
+  logic                 src_pop_next;
+  logic                 bg_pop_next;
+  logic                 lead_done_after;
+  logic                 sources_after;
+  logic                 frame_idle_next;
+  logic                 starting;
+  logic                 starting_next;
+
+  assign frame_active_next = start_take | (frame_active & ~frame_complete);
+  assign src_pending_next  = start_take | (src_pending & ~(src_take & src_frame_end));
+  assign bg_pending_next   = start_take | (bg_pending & ~(bg_take & bg_frame_end));
+  assign starting_next     = take_first | (starting & ~start_take);
+
+  always_comb begin
+    if (start_take) begin
+      lead_count_next = '0;
+    end else if (step_take && !lead_done) begin
+      lead_count_next = lead_count + 1'b1;
+    end else begin
+      lead_count_next = lead_count;
+    end
+  end
+
+  // The step of the next cycle, known now except for the output buffer's
+  // enable, which m_out_tready sets late in this cycle
+  assign need_bg_next = (lead_count_next == LEAD_FULL) & bg_pending_next;
+  assign step_next    = frame_active_next & pipe_en_next
+                      & (~src_pending_next | (prev_fill_next[0] & next_fill_next[0]))
+                      & (~need_bg_next | bg_fill_next);
+  assign src_pop_next = step_next & src_pending_next;
+  assign bg_pop_next  = step_next & need_bg_next;
+
+  // --------------------------------------------------------------------------
+  // Input readiness
+  // --------------------------------------------------------------------------
+
+  // All three inputs take their first beat of a frame in one cycle, and only
+  // once the previous frame is complete and every buffer is empty. Each
+  // producer holds an offered beat, so a beat seen now is still offered in
+  // the next cycle. This keeps the inputs on one frame across a reset.
+  assign frame_idle_next = ~frame_active_next & ~prev_fill_next[0] & ~next_fill_next[0] & ~bg_fill_next;
+
+  assign take_first = frame_idle_next & prev_offer_first & next_offer_first & bg_offer_first
+                    & config_ready & ~bist_request;
+
+  assign prev_take_discard = frame_idle_next & prev_offer_other;
+  assign next_take_discard = frame_idle_next & next_offer_other;
+  assign bg_take_discard   = frame_idle_next & bg_offer_other;
+
+  // A source takes a beat while its two-beat buffer has room after the next
+  // step
+  assign prev_take_more = ~prev_fill_next[1] | src_pop_next;
+  assign next_take_more = ~next_fill_next[1] | src_pop_next;
+
+  // A background beat is taken only when the step of the cycle after takes
+  // it: the lead is then complete, both sources still hold a beat for that
+  // step, and the background head is free. Its latency is then fixed.
+  assign lead_done_after = (lead_count_next == LEAD_FULL)
+                         | (step_next & (lead_count_next == LEAD_LAST));
+
+  assign sources_after = ~src_pending_next
+                       | (~prev_frame_open_next & ~next_frame_open_next)
+                       | ((prev_fill_next[1] | (prev_fill_next[0] & ~src_pop_next))
+                          & (next_fill_next[1] | (next_fill_next[0] & ~src_pop_next)));
+
+  assign bg_take_more = frame_active_next & lead_done_after & sources_after & (~bg_fill_next | bg_pop_next);
 
   // --------------------------------------------------------------------------
   // Completion and stored state validity
@@ -246,6 +340,14 @@ module topi_frame_control
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      starting <= 1'b0;
+    end else begin
+      starting <= starting_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       config_taken <= 1'b0;
       frame_done   <= 1'b0;
       video_idle   <= 1'b0;
@@ -253,7 +355,7 @@ module topi_frame_control
     end else begin
       config_taken <= start_take;
       frame_done   <= frame_complete;
-      video_idle   <= ~frame_active & ~start_take & out_empty;
+      video_idle   <= ~frame_active_next & ~starting_next & out_empty;
 
       error_events[ERROR_PREV_TLAST]   <= src_take & (prev_head_last != src_line_end);
       error_events[ERROR_PREV_TUSER]   <= src_take & prev_head_user & ~src_first;

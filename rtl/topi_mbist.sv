@@ -135,7 +135,6 @@ module topi_mbist
       bist_request      <= 1'b0;
       bist_active       <= 1'b0;
       result_done       <= 1'b0;
-      result_aborted    <= 1'b0;
     end else begin
       case (state)
         STARTUP_0: begin
@@ -150,7 +149,6 @@ module topi_mbist
         DECIDE: begin
           if (request_sync) begin
             result_done       <= 1'b1;
-            result_aborted    <= 1'b1;
             start_acknowledge <= 1'b1;
             state             <= ACKNOWLEDGE;
           end else begin
@@ -161,7 +159,6 @@ module topi_mbist
         IDLE: begin
           if (request_sync) begin
             result_done    <= 1'b0;
-            result_aborted <= 1'b0;
             bist_request   <= 1'b1;
             state          <= WAIT_VIDEO;
           end
@@ -357,10 +354,26 @@ module topi_mbist
     compare_mask  <= group_mask;
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_fail <= '0;
-    end else if (state == IDLE) begin
+  // --------------------------------------------------------------------------
+  // Result
+  // --------------------------------------------------------------------------
+
+  logic request_taken;
+
+  assign request_taken = request_sync && (state == IDLE || state == DECIDE);
+
+  // The aborted and fail bits have no reset. A video reset clears only done,
+  // while the TAP may still see its synchronized done for two tck edges, so
+  // the bits it qualifies must not move then. They clear when a request is
+  // taken, which the TAP sees as busy.
+  always_ff @(posedge gated_clk) begin
+    if (request_taken) begin
+      result_aborted <= (state == DECIDE);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (request_taken) begin
       result_fail <= '0;
     end else if (compare_done) begin
       result_fail <= result_fail | (bist_mismatch & compare_mask);

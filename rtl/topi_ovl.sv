@@ -134,54 +134,104 @@ module topi_ovl
   logic        bg_head_last;
   logic        bg_head_user;
   logic        bg_pop;
-  logic        bg_admit;
+
+  logic        pipe_en_next;
+  logic [9:0]  beats_last;
+  logic [10:0] lines_last;
+  logic        take_first;
+  logic        prev_take_discard;
+  logic        prev_take_more;
+  logic        prev_offer_first;
+  logic        prev_offer_other;
+  logic [1:0]  prev_fill_next;
+  logic        prev_frame_open_next;
+  logic        next_take_discard;
+  logic        next_take_more;
+  logic        next_offer_first;
+  logic        next_offer_other;
+  logic [1:0]  next_fill_next;
+  logic        next_frame_open_next;
+  logic        bg_take_discard;
+  logic        bg_take_more;
+  logic        bg_offer_first;
+  logic        bg_offer_other;
+  logic [1:0]  bg_fill_next;
+  logic        bg_frame_open_next;
 
   topi_stream_in u_stream_in_prev (
-    .clk        (clk_video),
-    .rst_n      (video_rst_n),
-    .s_tdata    (s_prev_tdata),
-    .s_tvalid   (s_prev_tvalid),
-    .s_tlast    (s_prev_tlast),
-    .s_tuser    (s_prev_tuser),
-    .s_tready   (s_prev_tready),
-    .head_valid (prev_head_valid),
-    .head_data  (prev_head_data),
-    .head_last  (prev_head_last),
-    .head_user  (prev_head_user),
-    .pop        (prev_pop),
-    .admit      (1'b1)
+    .clk             (clk_video),
+    .rst_n           (video_rst_n),
+    .s_tdata         (s_prev_tdata),
+    .s_tvalid        (s_prev_tvalid),
+    .s_tlast         (s_prev_tlast),
+    .s_tuser         (s_prev_tuser),
+    .s_tready        (s_prev_tready),
+    .head_valid      (prev_head_valid),
+    .head_data       (prev_head_data),
+    .head_last       (prev_head_last),
+    .head_user       (prev_head_user),
+    .pop             (prev_pop),
+    .beats_last      (beats_last),
+    .lines_last      (lines_last),
+    .take_first      (take_first),
+    .take_discard    (prev_take_discard),
+    .take_more       (prev_take_more),
+    .offer_first     (prev_offer_first),
+    .offer_other     (prev_offer_other),
+    .fill_next       (prev_fill_next),
+    .frame_open_next (prev_frame_open_next)
   );
 
   topi_stream_in u_stream_in_next (
-    .clk        (clk_video),
-    .rst_n      (video_rst_n),
-    .s_tdata    (s_next_tdata),
-    .s_tvalid   (s_next_tvalid),
-    .s_tlast    (s_next_tlast),
-    .s_tuser    (s_next_tuser),
-    .s_tready   (s_next_tready),
-    .head_valid (next_head_valid),
-    .head_data  (next_head_data),
-    .head_last  (next_head_last),
-    .head_user  (next_head_user),
-    .pop        (next_pop),
-    .admit      (1'b1)
+    .clk             (clk_video),
+    .rst_n           (video_rst_n),
+    .s_tdata         (s_next_tdata),
+    .s_tvalid        (s_next_tvalid),
+    .s_tlast         (s_next_tlast),
+    .s_tuser         (s_next_tuser),
+    .s_tready        (s_next_tready),
+    .head_valid      (next_head_valid),
+    .head_data       (next_head_data),
+    .head_last       (next_head_last),
+    .head_user       (next_head_user),
+    .pop             (next_pop),
+    .beats_last      (beats_last),
+    .lines_last      (lines_last),
+    .take_first      (take_first),
+    .take_discard    (next_take_discard),
+    .take_more       (next_take_more),
+    .offer_first     (next_offer_first),
+    .offer_other     (next_offer_other),
+    .fill_next       (next_fill_next),
+    .frame_open_next (next_frame_open_next)
   );
 
-  topi_stream_in u_stream_in_bg (
-    .clk        (clk_video),
-    .rst_n      (video_rst_n),
-    .s_tdata    (s_bg_tdata),
-    .s_tvalid   (s_bg_tvalid),
-    .s_tlast    (s_bg_tlast),
-    .s_tuser    (s_bg_tuser),
-    .s_tready   (s_bg_tready),
-    .head_valid (bg_head_valid),
-    .head_data  (bg_head_data),
-    .head_last  (bg_head_last),
-    .head_user  (bg_head_user),
-    .pop        (bg_pop),
-    .admit      (bg_admit)
+  // The background head is consumed in the cycle after each beat arrives, so
+  // it needs no second entry
+  topi_stream_in #(
+    .DEPTH (1)
+  ) u_stream_in_bg (
+    .clk             (clk_video),
+    .rst_n           (video_rst_n),
+    .s_tdata         (s_bg_tdata),
+    .s_tvalid        (s_bg_tvalid),
+    .s_tlast         (s_bg_tlast),
+    .s_tuser         (s_bg_tuser),
+    .s_tready        (s_bg_tready),
+    .head_valid      (bg_head_valid),
+    .head_data       (bg_head_data),
+    .head_last       (bg_head_last),
+    .head_user       (bg_head_user),
+    .pop             (bg_pop),
+    .beats_last      (beats_last),
+    .lines_last      (lines_last),
+    .take_first      (take_first),
+    .take_discard    (bg_take_discard),
+    .take_more       (bg_take_more),
+    .offer_first     (bg_offer_first),
+    .offer_other     (bg_offer_other),
+    .fill_next       (bg_fill_next),
+    .frame_open_next (bg_frame_open_next)
   );
 
   logic                  config_ready;
@@ -215,55 +265,76 @@ module topi_ovl
   logic                  bg_frame_last;
 
   topi_frame_control u_frame_control (
-    .clk               (clk_video),
-    .clk_pipe          (clk_pipe),
-    .rst_n             (video_rst_n),
-    .pipe_en           (pipe_en),
-    .prev_head_valid   (prev_head_valid),
-    .prev_head_data    (prev_head_data),
-    .prev_head_last    (prev_head_last),
-    .prev_head_user    (prev_head_user),
-    .prev_pop          (prev_pop),
-    .next_head_valid   (next_head_valid),
-    .next_head_data    (next_head_data),
-    .next_head_last    (next_head_last),
-    .next_head_user    (next_head_user),
-    .next_pop          (next_pop),
-    .bg_head_valid     (bg_head_valid),
-    .bg_head_data      (bg_head_data),
-    .bg_head_last      (bg_head_last),
-    .bg_head_user      (bg_head_user),
-    .bg_pop            (bg_pop),
-    .bg_admit          (bg_admit),
-    .config_ready      (config_ready),
-    .active_config     (active_config),
-    .config_taken      (),
-    .error_events      (error_events),
-    .frame_done        (frame_done),
-    .bist_request      (bist_request),
-    .bist_done         (bist_done),
-    .video_idle        (video_idle),
-    .state_busy        (state_busy),
-    .out_frame_end     (out_frame_end),
-    .out_empty         (out_empty),
-    .step              (step),
-    .frame_start       (frame_start),
-    .frame_config      (frame_config),
-    .frame_state_valid (frame_state_valid),
-    .src_valid         (src_valid),
-    .src_prev          (src_prev),
-    .src_next          (src_next),
-    .src_x_beat        (src_x_beat),
-    .src_line          (src_line),
-    .src_line_last     (src_line_last),
-    .src_frame_last    (src_frame_last),
-    .bg_valid          (bg_valid),
-    .bg_data           (bg_data),
-    .bg_x_beat         (bg_x_beat),
-    .bg_line           (bg_line),
-    .bg_line_last      (bg_line_last),
-    .bg_frame_first    (bg_frame_first),
-    .bg_frame_last     (bg_frame_last)
+    .clk                  (clk_video),
+    .clk_pipe             (clk_pipe),
+    .rst_n                (video_rst_n),
+    .pipe_en              (pipe_en),
+    .prev_head_valid      (prev_head_valid),
+    .prev_head_data       (prev_head_data),
+    .prev_head_last       (prev_head_last),
+    .prev_head_user       (prev_head_user),
+    .prev_pop             (prev_pop),
+    .next_head_valid      (next_head_valid),
+    .next_head_data       (next_head_data),
+    .next_head_last       (next_head_last),
+    .next_head_user       (next_head_user),
+    .next_pop             (next_pop),
+    .bg_head_valid        (bg_head_valid),
+    .bg_head_data         (bg_head_data),
+    .bg_head_last         (bg_head_last),
+    .bg_head_user         (bg_head_user),
+    .bg_pop               (bg_pop),
+    .prev_offer_first     (prev_offer_first),
+    .prev_offer_other     (prev_offer_other),
+    .prev_fill_next       (prev_fill_next),
+    .prev_frame_open_next (prev_frame_open_next),
+    .next_offer_first     (next_offer_first),
+    .next_offer_other     (next_offer_other),
+    .next_fill_next       (next_fill_next),
+    .next_frame_open_next (next_frame_open_next),
+    .bg_offer_first       (bg_offer_first),
+    .bg_offer_other       (bg_offer_other),
+    .bg_fill_next         (bg_fill_next[0]),
+    .bg_frame_open_next   (bg_frame_open_next),
+    .pipe_en_next         (pipe_en_next),
+    .take_first           (take_first),
+    .prev_take_discard    (prev_take_discard),
+    .next_take_discard    (next_take_discard),
+    .bg_take_discard      (bg_take_discard),
+    .prev_take_more       (prev_take_more),
+    .next_take_more       (next_take_more),
+    .bg_take_more         (bg_take_more),
+    .beats_last           (beats_last),
+    .lines_last           (lines_last),
+    .config_ready         (config_ready),
+    .active_config        (active_config),
+    .config_taken         (),
+    .error_events         (error_events),
+    .frame_done           (frame_done),
+    .bist_request         (bist_request),
+    .bist_done            (bist_done),
+    .video_idle           (video_idle),
+    .state_busy           (state_busy),
+    .out_frame_end        (out_frame_end),
+    .out_empty            (out_empty),
+    .step                 (step),
+    .frame_start          (frame_start),
+    .frame_config         (frame_config),
+    .frame_state_valid    (frame_state_valid),
+    .src_valid            (src_valid),
+    .src_prev             (src_prev),
+    .src_next             (src_next),
+    .src_x_beat           (src_x_beat),
+    .src_line             (src_line),
+    .src_line_last        (src_line_last),
+    .src_frame_last       (src_frame_last),
+    .bg_valid             (bg_valid),
+    .bg_data              (bg_data),
+    .bg_x_beat            (bg_x_beat),
+    .bg_line              (bg_line),
+    .bg_line_last         (bg_line_last),
+    .bg_frame_first       (bg_frame_first),
+    .bg_frame_last        (bg_frame_last)
   );
 
   // --------------------------------------------------------------------------
@@ -446,6 +517,7 @@ module topi_ovl
     .m_out_tuser      (m_out_tuser),
     .m_out_tready     (m_out_tready),
     .pipe_en          (pipe_en),
+    .pipe_en_next     (pipe_en_next),
     .frame_end        (out_frame_end),
     .empty            (out_empty)
   );

@@ -23,6 +23,7 @@ module topi_stream_out (
 
   // Pipeline control
   output logic        pipe_en,
+  output logic        pipe_en_next,
   output logic        frame_end,
   output logic        empty
 );
@@ -63,6 +64,8 @@ module topi_stream_out (
 
   // pipe_en is high when the spare entry is free after this edge, so a beat
   // that leaves the pipeline in the next cycle always has a place
+  assign pipe_en_next = ~spare_full_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_out_tvalid <= 1'b0;
@@ -70,7 +73,7 @@ module topi_stream_out (
       frame_end    <= 1'b0;
     end else begin
       m_out_tvalid <= head_valid_next;
-      pipe_en      <= ~spare_full_next;
+      pipe_en      <= pipe_en_next;
       frame_end    <= push & pixel_frame_last;
     end
   end

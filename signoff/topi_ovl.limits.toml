@@ -95,6 +95,17 @@ value  = "bench_frame_cycles * (1920 * 1080) / (bench_frame_width * bench_frame_
 max    = 1100000
 
 # ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+
+# Background in to composited out, from the s_bg handshake to the m_out
+# handshake of the same beat, worst over every beat of every bench run
+# while m_out_tready stays high (printed as FIGURE latency_cycles)
+[[goal]]
+figure = "bench_max_latency_cycles"
+max    = 16
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
