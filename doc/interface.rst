@@ -117,19 +117,25 @@ output alike.
 3.2 Inputs between frames
 -------------------------
 
-Each input has a two-beat skid buffer whose ``tready`` is a register. ``tready`` is low during a
-video reset and may rise in the first cycle after it. Between frames a beat at the head of an input
-with ``tuser`` = 0 is discarded and sets that input's discard flag. A beat with ``tuser`` = 1 stays
-at the head. A frame starts in the first cycle in which:
+Each input has a skid buffer whose ``tready`` is a register, two beats deep on ``s_prev`` and
+``s_next`` and one beat on ``s_bg``. ``tready`` is low during a video reset and may rise in the
+first cycle after it. No input takes the first beat of a frame on its own. The three inputs take
+their first beats together, in the cycle after one in which:
 
-* the heads of all three inputs are valid with ``tuser`` = 1,
+* all three inputs offer a beat with ``tuser`` = 1,
+* the previous frame is complete and every input buffer is empty,
 * a complete configuration set exists (after a video reset, once the copy of section 6.2 is done),
-* no BIST run is pending or running,
-* the previous frame is complete.
+* no BIST run is pending or running.
 
-No input can therefore run a frame ahead of the others after a reset or an error. A frame is
-complete when its last output beat has entered the output buffer and its search and state writes
-have finished, tens of cycles after its last input beat.
+A producer holds an offered beat until it is taken, so the three handshakes fall in one cycle. The
+frame starts in the next cycle, and a BIST request that arrives after the first beats were taken
+waits for that frame. Between frames a beat with ``tuser`` = 0 is taken and discarded, at most one
+every second cycle on each input, and sets that input's discard flag.
+
+Every input has thus taken the first beats of the same frames at every cycle, and no input can run
+a frame ahead of the others after a reset. A frame is complete when its last output beat has
+entered the output buffer and its search and state writes have finished, tens of cycles after its
+last input beat.
 
 3.3 Inputs within a frame
 -------------------------
@@ -137,9 +143,16 @@ have finished, tens of cycles after its last input beat.
 Within a frame the previous and next inputs are taken together, and the background follows them by L
 beats. Step k of the frame takes source beat k from ``s_prev`` and ``s_next`` if k < W/2 x H and
 background beat k - L from ``s_bg`` if 0 <= k - L < W/2 x H. A step takes place only in a cycle in
-which all beats it needs are valid and the output buffer is not full. The source lead L is about 6 beats
-and is fixed in the RTL. A source stream that stalls therefore stalls the background, and the
-sources are not taken more than L beats ahead of the background.
+which all beats it needs are valid and the output buffer is not full. The source lead L is 6 beats
+and is fixed in the RTL.
+
+Each input takes the beats of its frame up to the W/2 x H-th, counted from the first, and no beat
+after it until the next frame start. A source takes a beat whenever its buffer has room after the
+next step, so the sources run at most L + 2 beats ahead of the background. The background input
+takes a beat only when the step of the following cycle consumes it, that is, when the lead is
+complete, both sources hold their beat for that step and the background buffer is free. A source
+stream that stalls therefore holds the background at its producer, and no background beat waits
+inside the block.
 
 Within a frame ``tuser`` and ``tlast`` are checked against the position counters and not obeyed.
 Each beat is processed at its counted position, and a mismatch sets an error flag of its input, as
@@ -162,7 +175,10 @@ listed in Table 4.
    =====  ============  ============================================================
 
 A frame that arrives short on one input takes the first beats of the next frame on that input to
-complete, with a ``tuser`` error. That input then discards beats until the following ``tuser``.
+complete, with a ``tuser`` error. That input then discards beats until the following ``tuser``. An
+input whose frame carries no ``tuser`` discards that whole frame. After a short or untagged frame
+that input stays a frame ahead of the others until the producers restart their streams together at
+a frame start.
 
 3.4 Output
 ----------
@@ -172,10 +188,16 @@ position counters. ``m_out_tvalid`` is low during a video reset. The output has 
 and ``m_out_tready`` goes only into that buffer. When the buffer is full the whole datapath stops,
 and through the step rule so do the inputs.
 
-While ``m_out_tready`` is high, a background beat leaves as a composited beat exactly 8 cycles after
-it entered, counted from the cycle of its ``s_bg`` handshake to the cycle of its ``m_out``
-handshake. The limit is 16 cycles. A frame takes W/2 x H + L cycles plus the drain, which is tens of
-cycles, when all inputs keep up and ``m_out_tready`` stays high. A 1920x1080 frame thus takes about
+Latency is counted from the cycle of a beat's ``s_bg`` handshake to the cycle of the ``m_out``
+handshake of the composited beat. While ``m_out_tready`` is high, every background beat but the
+first of a frame leaves exactly 8 cycles after its handshake, also while the sources stall. The
+first background beat of a frame is taken at the frame start and waits for the L steps of the lead,
+so it leaves L + 9 = 15 cycles after its handshake when both sources offer their beats 1 to L as
+the block can take them. Each cycle in which a step of the lead waits for a source beat delays it
+by one cycle. No first beat waits across a BIST run (section 3.2). The limit is 16 cycles.
+
+A frame takes W/2 x H + L cycles plus the drain, which is tens of cycles, and two cycles for the
+start, when all inputs keep up and ``m_out_tready`` stays high. A 1920x1080 frame thus takes about
 1,036,900 cycles against the limit of 1,100,000.
 
 4 Register Ring
@@ -232,7 +254,7 @@ Table 6 shows a read of this block with the header in cycle n.
 ``ring_out_valid`` is low during a ring reset, and words arriving then are lost. After the reset
 ends the node forwards and decodes nothing until it has seen ``ring_in_valid`` low for one cycle. A
 transaction cut by the reset is thus not decoded from its data word, and a header that follows the
-first idle cycle is decoded normally.
+first idle cycle is decoded normally. An idle counts from the first cycle after the reset.
 
 5 Registers
 ===========
@@ -280,8 +302,8 @@ Unmapped addresses read 0 and ignore writes, and read-only registers ignore writ
 WIDTH and HEIGHT are legalised when written, and the legalised value is read back. For WIDTH, bits
 4:0 are cleared and the result is held to 64 to 1920. For HEIGHT, bits 2:0 are cleared and the
 result is held to 16 to 1080. For example, writing 1000 to WIDTH reads back 992, writing 40 reads
-back 64 and writing 2047 reads back 1920. The configuration registers 0x02 to 0x09 reach the video
-domain only through an apply.
+back 64 and writing 2047 reads back 1920. Bits 15:11 of the written word are ignored. The
+configuration registers 0x02 to 0x09 reach the video domain only through an apply.
 
 6 Apply and Snapshot
 ====================
@@ -357,7 +379,8 @@ MBIST_STATUS captures the fields in Table 9.
    0         busy        A start request is raised and its handshake has not returned
                          to idle.
 
-   1         done        The last run has ended. Qualifies bits 2 to 13.
+   1         done        The last run has ended. Qualifies bits 2 to 13. Bits 1 to
+                         13 read 0 while busy is 1.
 
    2         aborted     The last request was acknowledged without a run, after a
                          video reset.
@@ -368,12 +391,16 @@ MBIST_STATUS captures the fields in Table 9.
 
 A run starts when the request reaches the video domain and the current frame is complete with the
 output buffer drained. No frame starts while a run is pending or running. The inputs behave as
-between frames, so beats without ``tuser`` are discarded and the first beat of the next frame waits
-at the head of its input. A run takes at least 40,960 ``clk_video`` cycles (Topi-OVL Specification,
-section 11.2). At its end done is 1, and busy falls once the handshake is idle. The result stays
-unchanged until the next run starts, and the stored state is invalid afterwards, so the first frame
-after a run outputs the background unchanged. A fail bit is set when any read of that memory, spare
-columns included, differs from the expected value. A video reset clears the result.
+between frames, so beats without ``tuser`` are discarded and the first beats of the next frame are
+not taken until the run ends. A run takes at least 40,960 ``clk_video`` cycles (Topi-OVL
+Specification, section 11.2). At its end done is 1, and busy falls once the handshake is idle.
+
+The result is cleared when the next start request reaches the video domain, before its run waits
+for the frame, so MBIST_STATUS reads 0x0001 while a start waits. The stored state is invalid after
+a run, so the first frame after a run outputs the background unchanged. A fail bit is set when any
+read of that memory, spare columns included, differs from the expected value. A video reset clears
+the result. A capture in the cycles around a video reset reads either the result before it or the
+cleared one, never done with bits of another state.
 
 8 Concurrent Requests
 =====================
@@ -428,10 +455,12 @@ first three rows concern the internal memories and are given because they fix wh
    +--------------------------------+------------------------------------------------------------------+
    | BIST start and stream traffic  | The run waits for the current frame to complete and the output   |
    |                                | buffer to drain. The next frame is held off until the run ends,  |
-   |                                | with its first beats waiting at the input heads.                 |
+   |                                | with its first beats not taken from the producers.               |
    +--------------------------------+------------------------------------------------------------------+
-   | BIST start and frame start in  | The run goes first, and the frame starts after it.               |
-   | one cycle                      |                                                                  |
+   | BIST start and the first beats | A request that reaches frame control in the cycle in which all   |
+   | of a frame offered in one      | three first beats are offered goes first, and the beats are      |
+   | cycle                          | taken after the run. Once the first beats are taken, the frame   |
+   |                                | starts and the run waits for it.                                 |
    +--------------------------------+------------------------------------------------------------------+
    | MBIST_CTRL start while busy    | Ignored.                                                         |
    +--------------------------------+------------------------------------------------------------------+
@@ -439,6 +468,9 @@ first three rows concern the internal memories and are given because they fix wh
    | pending                        | staging set or nothing, and the staging set itself is not reset. |
    |                                | The registers return to their defaults, so the host writes and   |
    |                                | applies its configuration again.                                 |
+   +--------------------------------+------------------------------------------------------------------+
+   | Ring reset while a snapshot is | The request falls. Flags already copied are lost. The others     |
+   | pending                        | stay set for the next snapshot.                                  |
    +--------------------------------+------------------------------------------------------------------+
    | Video reset while an apply is  | The video side serves the request when its reset ends, and the   |
    | pending                        | copy request follows.                                            |
@@ -450,7 +482,11 @@ first three rows concern the internal memories and are given because they fix wh
    |                                | still raised, is acknowledged as aborted.                        |
    +--------------------------------+------------------------------------------------------------------+
    | TAP reset during a BIST run    | The run finishes and its result stays readable. No acknowledge   |
-   |                                | is raised while the request is low.                              |
+   |                                | is raised while the request is low. A start raised after the     |
+   |                                | reset gets a run of its own once this run has ended.             |
+   +--------------------------------+------------------------------------------------------------------+
+   | TAP reset while a start waits  | A TAP reset withdraws no start that has reached the video        |
+   | for its frame                  | domain. Its run still takes place.                               |
    +--------------------------------+------------------------------------------------------------------+
 
 9 Resets at the Ports

@@ -102,8 +102,8 @@ figures.
 
 The source streams lead the background. Source beats fill the windows as soon as they are offered,
 and a background beat is accepted only when the windows hold all source pixels that its two output
-pixels need, or the end of its line. From then on the background beat passes a fixed pipeline. The
-stages are given in Table 3.
+pixels need, or the end of its line, and the step that consumes it follows in the next cycle. From
+then on the background beat passes a fixed pipeline. The stages are given in Table 3.
 
 .. table:: Table 3. Background to output pipeline
 
@@ -122,7 +122,12 @@ stages are given in Table 3.
 
 Background in to composited out is therefore 8 cycles, counted from the cycle of the ``s_bg``
 handshake to the cycle of the ``m_out`` handshake of the same beat, whenever ``m_out_tready`` is
-high. The limit is 16 cycles, because the output formatter aligns the stream to display timing.
+high, also while the sources stall. The first background beat of a frame is the exception. It is
+taken at the frame start together with the first source beats (section 8.1) and is consumed after
+the L steps of the lead, so it leaves L + 9 = 15 cycles after its handshake when the sources keep
+up, and one cycle later for each cycle in which a step of the lead waits for a source beat. No
+first beat waits across a BIST run. The limit is 16 cycles, because the output formatter aligns the
+stream to display timing.
 
 The search works on delayed copies of the windows and is not on this path. Its votes affect only the
 state written for the next frame.
@@ -412,7 +417,10 @@ Each request that crosses between domains is a four-phase level handshake throug
 flops). A sender raises a request only while it sees the acknowledge low. A receiver serves a
 request that is high when its reset ends, which is harmless because an apply, a copy and a snapshot
 can be repeated. Multi-bit values (the staging set, the status holding register and the BIST result)
-cross only while the handshake holds them stable.
+cross only while the handshake holds them stable. The aborted and fail bits of the BIST result have
+no reset and change only when a start request is taken, while the TAP reads its own request as
+busy, so a video reset that clears done leaves them unchanged while the TAP's synchronized done
+falls.
 
 8 Frame Sequencing
 ==================
@@ -420,30 +428,44 @@ cross only while the handshake holds them stable.
 8.1 Between frames
 ------------------
 
-Between frames each input takes beats into its two-beat buffer. A beat at the head of an input with
-``tuser`` = 0 is discarded and sets that input's discard flag. A beat with ``tuser`` = 1 waits at
-the head. After a reset or an error each input therefore drops beats until it reaches a frame start,
-and no input can run a frame ahead of the others.
+Between frames an input that offers a beat with ``tuser`` = 0 has it taken and discarded, which
+sets that input's discard flag. A beat with ``tuser`` = 1 is not taken on one input alone. The first
+beats of a frame are taken on all three inputs in one cycle, the cycle after one in which all of the
+following hold:
 
-A frame starts when all of the following hold:
-
-* the heads of all three inputs are valid with ``tuser`` = 1,
+* all three inputs offer a beat with ``tuser`` = 1,
+* the previous frame is complete (section 8.3) and every input buffer is empty,
 * a complete configuration set exists,
-* no BIST run is pending or running,
-* the previous frame is complete (section 8.3).
+* no BIST run is pending or running.
 
-The frame takes the newest complete set at that moment. A BIST request that reaches frame control in
-the cycle in which the other conditions are met prevents the start, and the run goes first.
+Each producer holds an offered beat, so the three handshakes fall in the same cycle. The frame
+starts in the next cycle and takes the newest complete set at that moment. A BIST request that
+reaches frame control in the cycle in which the first beats are offered prevents the start, and the
+run goes first. Once the first beats are taken, the frame starts and the run waits for it.
+
+Each input stops taking beats at the last beat of its frame by count, so no input takes a beat of
+the next frame before the others. After a reset each input therefore drops beats until the same
+frame start, and no input can run a frame ahead of the others. This holds for a reset only. An
+input whose frame arrives short or without ``tuser`` stays a frame ahead of the others until the
+producers restart their streams together at a frame start (Topi-OVL Interface, section 3.3).
 
 8.2 Lockstep
 ------------
 
 Inside a frame the inputs advance in lockstep. Step k of the frame takes source beat k from the
 previous and next inputs together if k < BPL x H, and background beat k - L if 0 <= k - L < BPL x H.
-The source lead L is an RTL constant of about 6 beats, at least the distance that the farthest window tap
+The source lead L is an RTL constant of 6 beats, at least the distance that the farthest window tap
 reaches ahead of a background beat at the largest vector. A step happens in a cycle in which all
 beats it takes are valid and the pipeline is not stalled. After the last source beat the steps go on
 without sources while the frame drains.
+
+The sources take a beat whenever their two-beat buffers have room after the next step. The
+background input takes a beat only in a cycle after which the step that consumes it follows, which
+frame control decides from the lead count, the beats that each source buffer holds for that step
+and whether the background head is free. The step of the next cycle is known in the current one
+except for the output buffer's enable, which ``m_out_tready`` sets late in the cycle and which
+enters the decision last. The background buffer is therefore a single register, and a source stall
+holds the background at its producer.
 
 Within a frame ``tuser`` and ``tlast`` of the inputs are checked against the position counters and
 not obeyed. Each beat is processed at its counted position, and a mismatch sets an error flag
@@ -465,9 +487,9 @@ whose tile row is written only at the end of the frame and read again from the s
 
 A step takes place in each cycle of a frame when no input runs dry and ``m_out_tready`` stays high.
 A frame therefore takes BPL x H + L cycles plus the drain of the search and the state writes, which
-is tens of cycles. At 1920x1080 this is::
+is tens of cycles, and two cycles for the start. At 1920x1080 this is::
 
-    960 x 1080 = 1,036,800 cycles of steps, plus about 6 + tens of cycles
+    960 x 1080 = 1,036,800 cycles of steps, plus about 6 + 2 + tens of cycles
 
 The limit is 1,100,000 cycles, which leaves a margin of about 63,000 cycles (5.7%). The sustained
 workload measures a full-width frame of fewer lines, and its figure is projected to 1080 lines by
@@ -587,7 +609,8 @@ Ring reset.
 TAP reset.
   The controller goes to Test-Logic-Reset and its start request falls. A BIST run in progress
   finishes and its result stays readable. The engine raises no acknowledge while the request is
-  low.
+  low. A TAP reset withdraws no start that has reached the video domain; its run still takes
+  place.
 
 10.3 Modes
 ----------
@@ -636,7 +659,8 @@ TAP (Topi-OVL Interface, section 7) and proceeds as follows.
 
 #. The start request reaches the video domain through the handshake.
 #. The engine waits until the current frame is complete and the output buffer has drained, so
-   ``clk_pipe`` runs during the run. No new frame starts until the run ends. The inputs behave as between frames, so the first beat of the next frame waits at the head of its input.
+   ``clk_pipe`` runs during the run. No new frame starts until the run ends. The inputs behave as
+   between frames, so the first beats of the next frame are not taken until the run ends.
 #. The engine takes the SRAMs. All memory enables are low for two cycles before and two cycles
    after each change of ``A_BIST_EN``, as the SRAM datasheet requires.
 #. The memories are tested in four groups, one after another: block banks 0 to 2, block banks 3 to
@@ -683,8 +707,10 @@ and 10 for the accumulator.
 At one operation a cycle each pass takes 10 x 512 = 5,120 cycles and its drain 4, so the eight passes
 take 8 x 5,124 = 40,992 cycles, about 0.36 ms. A run thus lasts at least 40,960 cycles.
 
-The result (done, aborted and the fail bits) is held stable in the video domain until the next run
-starts and is read by the TAP through synchronizers, with done qualifying the rest. The stored state
+The result (done, aborted and the fail bits) is read by the TAP with done, taken through a
+synchronizer, qualifying the rest. MBIST_STATUS shows bits 1 to 13 only while busy is 0, and the
+engine clears the result when the next start request reaches the video domain, before its run waits
+for the frame, so MBIST_STATUS reads 0x0001 while a start waits. A video reset clears done only. The stored state
 is invalid after a run. The engine tests the memories in groups to keep its power below the virus
 load (section 14).
 

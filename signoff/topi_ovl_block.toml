@@ -101,7 +101,7 @@ reason = "the snapshot is held from the acknowledge until the ring side has take
 scheme = "qualified"
 from   = ["u_mbist.result_aborted", "u_mbist.result_fail"]
 to     = ["u_tap.data_shift"]
-reason = "the result bits stay still after done, and MBIST_STATUS reports them only once the synchronized done is set"
+reason = "the result bits have no reset and change only when a start request is taken, which clears done in the same cycle; the TAP then masks them as busy, or, after a TAP reset withdrew the request, selects MBIST_STATUS again only after more tck edges than done takes to fall, so they stand still whenever the synchronized done qualifies them, a video reset included"
 
 # Resets
 [[crossing]]
