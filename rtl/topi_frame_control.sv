@@ -338,6 +338,9 @@ module topi_frame_control
   // Events to configuration and BIST
   // --------------------------------------------------------------------------
 
+  // video_idle leaves out the handshake decided in this cycle, which comes
+  // late from the input ports. It still falls in the handshake cycle,
+  // before the BIST engine's second idle cycle would let it take the SRAMs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       starting <= 1'b0;
@@ -355,7 +358,7 @@ module topi_frame_control
     end else begin
       config_taken <= start_take;
       frame_done   <= frame_complete;
-      video_idle   <= ~frame_active_next & ~starting_next & out_empty;
+      video_idle   <= ~frame_active_next & ~(starting & ~start_take) & out_empty;
 
       error_events[ERROR_PREV_TLAST]   <= src_take & (prev_head_last != src_line_end);
       error_events[ERROR_PREV_TUSER]   <= src_take & prev_head_user & ~src_first;

@@ -96,6 +96,7 @@ foreach clock [all_clocks] {
 set port_buffer  [$db findMaster $::env(PORT_BUFFER)]
 set clock_buffer [$db findMaster $::env(CLOCK_PORT_BUFFER)]
 set buffered 0
+set held_buffers {}
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -122,6 +123,9 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     [$buffer findITerm X] connect $outer
   }
   $outer setDoNotTouch 1
+  if {[$bterm getIoType] eq "INPUT" && $name ni $clock_ports} {
+    lappend held_buffers $buffer
+  }
 
   # Beside the pin, on the row nearest to it and inside the core
   set pin [[lindex [$bterm getBPins] 0] getBBox]
@@ -313,9 +317,15 @@ foreach group $::groups {
 }
 puts "Spare cells: $cells in $index groups, $grid_groups of them on the grid"
 
-# The supply pins are joined before the spares are held, because
-# global_connect passes over dont_touch instances (ODB-0383)
+# The supply pins are joined before the spares and the input port buffers
+# are held, because global_connect passes over dont_touch instances
+# (ODB-0383). Repair then buffers behind an input port buffer and never sizes
+# it up in place, where a larger cell no longer fits its fixed site. Output
+# port buffers stay free, because repair_design must be able to buffer in
+# front of them (RSZ-3006).
 global_connect
-foreach object [concat $spares $spare_nets] {
+foreach object [concat $spares $spare_nets $held_buffers] {
   $object setDoNotTouch 1
 }
+puts "Port buffers: [llength $held_buffers] input buffers held"
+
