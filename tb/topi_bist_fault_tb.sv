@@ -16,7 +16,8 @@
 //   +test=bist_memories
 //       Four runs, each with the memories whose number is R mod 4 faulty,
 //       which must set exactly their fail bits, then one run with no fault,
-//       which must set none.
+//       which must set none. After each faulty run a video reset pulse meets
+//       the capture of MBIST_STATUS, which must read that result or 0.
 //   +test=test_mode_reset
 //       A video reset pulse in test mode between two clock edges, while an
 //       apply request stands and the ring domain is then held in reset: no
@@ -288,6 +289,31 @@ module topi_bist_fault_tb;
     $display("%s: fail bits %b as expected", what, status[13:3]);
   endtask
 
+  // MBIST_STATUS is selected and the controller waits in Run-Test/Idle. A
+  // video reset pulse starts before_ns ahead of the rising edge that leaves
+  // Capture-DR, which is 290 ns after the alignment below.
+  task automatic capture_across_reset(input logic [MEMORIES-1:0] expected, input real before_ns, input int low_cycles,
+                                      input string what);
+    logic [63:0] data;
+    logic [13:0] status;
+    @(posedge tck);
+    #10;
+    fork
+      begin
+        #(290.0 - before_ns);
+        rst_video_n = 1'b0;
+        #(low_cycles * period_ns);
+        rst_video_n = 1'b1;
+      end
+      tap.shift_dr(14, 64'h0, data);
+    join
+    status = data[13:0];
+    if (status !== {expected, 3'b010} && status !== 14'h0000) begin
+      bench_fail($sformatf("%s: MBIST_STATUS captured %h, reset of %0d cycles %.0f ns before the edge, expected %h or 0",
+                           what, status, low_cycles, before_ns, {expected, 3'b010}));
+    end
+  endtask
+
   // Each memory's faults met at least one read of the run
   function automatic void expect_faults_read(string what);
     for (int memory = 0; memory < MEMORIES; memory++) begin
@@ -379,6 +405,7 @@ module topi_bist_fault_tb;
       end
       bist_run(expected, $sformatf("memories %0d mod 4", group));
       expect_faults_read($sformatf("memories %0d mod 4", group));
+      capture_across_reset(expected, 40.0 + 50.0 * group, 1 + group, $sformatf("memories %0d mod 4", group));
     end
     clear_faults();
     bist_run('0, "no fault after faulty runs");
@@ -393,7 +420,6 @@ module topi_bist_fault_tb;
       beat         = '0;
       beat.tuser   = index == 0;
       beat.tlast   = index % beats_per_line == beats_per_line - 1;
-      beat.counted = 1'b1;
       beat.index   = index;
       beat.data    = {hash(seed, index, 1) % 1024, hash(seed, index, 2) % 1024, hash(seed, index, 3) % 1024,
                       hash(seed, index, 4) % 1024, hash(seed, index, 5) % 1024, hash(seed, index, 6) % 1024};

@@ -195,6 +195,9 @@ module topi_ovl_tb;
   // ==========================================================================
 
   localparam int LATENCY_LIMIT     = 16;
+  localparam int SOURCE_LEAD       = 6;
+  localparam int LATENCY_BEAT      = 8;
+  localparam int LATENCY_FIRST     = SOURCE_LEAD + 9;
   localparam int MARCH_CYCLES      = 4 * 10 * 512;
 
   // The search size is read from IDENTITY at power-up, as integration software would
@@ -214,12 +217,22 @@ module topi_ovl_tb;
   config_t       previous_set;
   bit            state_invalid     = 1'b1;
 
-  // Latency of background beats
-  longint        latency_reference = -1;
-  longint        latency_checked   = 0;
+  // Background beats on their way to the output
+  longint        passage_entry[$];
+  int            passage_index[$];
+  int            passage_frame[$];
+  bit            bg_in_frame       = 1'b0;
+  longint        ready_low_cycle   = -1;
+  longint        latency_timed     = 0;
+  longint        latency_first     = 0;
   longint        latency_max       = 0;
-  bit            latency_strict    = 1'b1;
-  longint        ready_low_cycle   = 0;
+  longint        timed_mark        = 0;
+  longint        first_mark        = 0;
+
+  // Last beat taken on each input (0 prev, 1 next, 2 bg), and the frame
+  // number of the last first beat
+  source_beat_t  taken[3];
+  int            first_taken[3]    = '{-1, -1, -1};
 
   // Memory BIST window
   bit            bist_window       = 1'b0;
@@ -239,37 +252,83 @@ module topi_ovl_tb;
     end
   end
 
-  // Background in to composited out. The first two beats of a frame may wait
-  // in the input skid buffer for the frame start, so they are not held to the
-  // fixed figure, and neither is a beat that met a stall within 20 cycles.
+  // Beats taken on the inputs
+  always @(posedge clk_video) begin
+    if (rst_video_n && s_prev_tvalid && s_prev_tready) begin
+      taken[0] = u_prev_source.offered;
+      first_taken[0] = (taken[0].index == 0) ? taken[0].frame : first_taken[0];
+    end
+    if (rst_video_n && s_next_tvalid && s_next_tready) begin
+      taken[1] = u_next_source.offered;
+      first_taken[1] = (taken[1].index == 0) ? taken[1].frame : first_taken[1];
+    end
+    if (rst_video_n && s_bg_tvalid && s_bg_tready) begin
+      taken[2] = u_bg_source.offered;
+      first_taken[2] = (taken[2].index == 0) ? taken[2].frame : first_taken[2];
+    end
+  end
+
+  // Every output frame starts with the same frame number taken on all three
+  // inputs, since a frame takes its first beats in one cycle
+  always @(posedge clk_video) begin
+    if (rst_video_n && m_out_tvalid && m_out_tready && m_out_tuser) begin
+      if (first_taken[0] != first_taken[2] || first_taken[1] != first_taken[2]) begin
+        bench_fail($sformatf("output frame at cycle %0d from previous frame %0d, next frame %0d and background frame %0d",
+                             cycle, first_taken[0], first_taken[1], first_taken[2]));
+      end
+    end
+  end
+
+  // Background in to composited out, from the s_bg handshake to the m_out
+  // handshake of the same beat. Beats taken between frames are discarded, and
+  // beats still inside at a video reset are dropped with it. A beat is
+  // excused only if m_out_tready was low during its passage.
   always @(posedge clk_video) begin
     longint entry;
     int     index;
+    int     frame;
     longint latency;
+    int     expected;
 
-    if (rst_video_n && m_out_tvalid && m_out_tready) begin
-      if (u_bg_source.accept_cycle.size() == 0) begin
-        bench_fail($sformatf("output beat at cycle %0d before its background beat", cycle));
-      end
-      entry   = u_bg_source.accept_cycle.pop_front();
-      index   = u_bg_source.accept_index.pop_front();
-      latency = cycle - entry;
-      if (index >= 2 && latency_strict && ready_low_cycle < entry - 20) begin
-        if (latency_reference < 0) begin
-          latency_reference = latency;
-          if (latency > LATENCY_LIMIT) begin
-            bench_fail($sformatf("background to output latency %0d cycles, over %0d", latency, LATENCY_LIMIT));
-          end
-        end else if (latency != latency_reference) begin
-          bench_fail($sformatf("background to output latency %0d cycles at beat %0d, was %0d", latency, index,
-                               latency_reference));
+    if (!rst_video_n) begin
+      passage_entry.delete();
+      passage_index.delete();
+      passage_frame.delete();
+      bg_in_frame = 1'b0;
+    end else begin
+      if (s_bg_tvalid && s_bg_tready) begin
+        index       = u_bg_source.offered.index;
+        bg_in_frame = bg_in_frame || index == 0;
+        if (index == 0 || (index > 0 && bg_in_frame)) begin
+          passage_entry.push_back(cycle);
+          passage_index.push_back(index);
+          passage_frame.push_back(u_bg_source.offered.frame);
         end
-        latency_checked++;
       end
-      if (latency_reference >= 0 && latency < latency_reference) begin
-        bench_fail($sformatf("background to output latency %0d cycles, below the fixed %0d", latency, latency_reference));
+
+      if (m_out_tvalid && m_out_tready) begin
+        if (passage_entry.size() == 0) begin
+          bench_fail($sformatf("output beat at cycle %0d before its background beat", cycle));
+        end
+        entry   = passage_entry.pop_front();
+        index   = passage_index.pop_front();
+        frame   = passage_frame.pop_front();
+        latency = cycle - entry;
+        if (ready_low_cycle < entry) begin
+          expected = (index == 0) ? LATENCY_FIRST : LATENCY_BEAT;
+          if (latency > LATENCY_LIMIT) begin
+            bench_fail($sformatf("background beat %0d of frame %0d taken at cycle %0d left after %0d cycles, over %0d",
+                                 index, frame, entry, latency, LATENCY_LIMIT));
+          end
+          if (latency != expected) begin
+            bench_fail($sformatf("background beat %0d of frame %0d taken at cycle %0d left after %0d cycles, expected %0d",
+                                 index, frame, entry, latency, expected));
+          end
+          latency_timed++;
+          latency_first += (index == 0) ? 1 : 0;
+          latency_max    = (latency > latency_max) ? latency : latency_max;
+        end
       end
-      latency_max = (latency > latency_max) ? latency : latency_max;
     end
     if (!m_out_tready) begin
       ready_low_cycle = cycle;
@@ -436,12 +495,71 @@ module topi_ovl_tb;
     pending = data[0];
   endtask
 
+  // Bits 1 to 13 read 0 while busy
+  function automatic void check_bist_busy(logic [13:0] status);
+    if (status[0] === 1'b1 && status[13:1] !== '0) begin
+      bench_fail($sformatf("MBIST_STATUS %h shows a result while busy", status));
+    end
+  endfunction
+
   // {fail[10:0], aborted, done, busy}
   task automatic tap_bist_status(output logic [13:0] status);
     logic [63:0] data;
     tap_instruction(IR_MBIST_STATUS);
     tap.shift_dr(14, 64'h0, data);
     status = data[13:0];
+    check_bist_busy(status);
+  endtask
+
+  // A start written while the video domain is in reset is acknowledged as
+  // aborted once the reset ends. MBIST_STATUS stays selected.
+  task automatic bist_start_in_reset(input string what);
+    logic [63:0] data;
+    logic [13:0] status;
+    logic        pending;
+    @(negedge clk_video);
+    rst_video_n = 1'b0;
+    invalidate_state();
+    tap_bist_start(pending);
+    if (pending !== 1'b0) begin
+      bench_fail($sformatf("%s: BIST busy before its start", what));
+    end
+    @(negedge clk_video);
+    rst_video_n = 1'b1;
+    frame_set   = registers;
+    tap_instruction(IR_MBIST_STATUS);
+    for (int i = 0; i < 20; i++) begin
+      tap.shift_dr(14, 64'h0, data);
+      status = data[13:0];
+      check_bist_busy(status);
+      if (status[0] === 1'b0) begin
+        break;
+      end
+    end
+    if (status !== 14'h0006) begin
+      bench_fail($sformatf("%s: MBIST_STATUS %h after a start in video reset, expected 0006", what, status));
+    end
+  endtask
+
+  // From Run-Test/Idle through Select-DR-Scan and Capture-DR, with a video
+  // reset pulse starting before_ns ahead of the rising edge that leaves
+  // Capture-DR, which is 290 ns after the alignment below
+  task automatic bist_capture_across_reset(input real before_ns, input int low_cycles, output logic [13:0] status);
+    logic [63:0] data;
+    @(posedge tck);
+    #10;
+    invalidate_state();
+    fork
+      begin
+        #(290.0 - before_ns);
+        rst_video_n = 1'b0;
+        #(low_cycles * period_ns);
+        rst_video_n = 1'b1;
+      end
+      tap.shift_dr(14, 64'h0, data);
+    join
+    frame_set = registers;
+    status    = data[13:0];
   endtask
 
   task automatic tap_bist_wait(output logic [13:0] status, input string what);
@@ -538,14 +656,14 @@ module topi_ovl_tb;
     return picture;
   endfunction
 
-  function automatic source_beat_t make_beat(int stream, int index, int beats_per_line, logic [59:0] data);
+  function automatic source_beat_t make_beat(int stream, int index, int beats_per_line, logic [59:0] data, int frame);
     source_beat_t beat;
     int           line_end;
-    beat.tuser   = (index == 0);
-    beat.tlast   = (index % beats_per_line) == beats_per_line - 1;
-    beat.data    = data;
-    beat.counted = (stream == 2);
-    beat.index   = index;
+    beat.tuser = (index == 0);
+    beat.tlast = (index % beats_per_line) == beats_per_line - 1;
+    beat.data  = data;
+    beat.index = index;
+    beat.frame = frame;
     foreach (faults[f]) begin
       if (faults[f].stream == stream) begin
         line_end = faults[f].position - (faults[f].position % beats_per_line) + beats_per_line - 1;
@@ -581,11 +699,11 @@ module topi_ovl_tb;
     for (int j = 0; j < count; j++) begin
       left         = hash(stream, j, 1);
       right        = hash(stream, j, 2);
-      beat.tuser   = 1'b0;
-      beat.tlast   = j[0];
-      beat.data    = {left[29:0], right[29:0]};
-      beat.counted = 1'b0;
-      beat.index   = -1;
+      beat.tuser = 1'b0;
+      beat.tlast = j[0];
+      beat.data  = {left[29:0], right[29:0]};
+      beat.index = -1;
+      beat.frame = -1;
       case (stream)
         0:       u_prev_source.push(beat);
         1:       u_next_source.push(beat);
@@ -606,11 +724,11 @@ module topi_ovl_tb;
       end
     end
     for (int i = 0; i < source_beats; i++) begin
-      u_prev_source.push(make_beat(0, i, beats_per_line, prev[i]));
-      u_next_source.push(make_beat(1, i, beats_per_line, next[i]));
+      u_prev_source.push(make_beat(0, i, beats_per_line, prev[i], label));
+      u_next_source.push(make_beat(1, i, beats_per_line, next[i], label));
     end
     for (int i = 0; i < bg_beats; i++) begin
-      u_bg_source.push(make_beat(2, i, beats_per_line, bg[i]));
+      u_bg_source.push(make_beat(2, i, beats_per_line, bg[i], label));
       want.data       = out[i];
       want.background = bg[i];
       want.tuser      = (i == 0);
@@ -628,14 +746,12 @@ module topi_ovl_tb;
     state_invalid = 1'b1;
   endfunction
 
-  // Frame n of a picture under the set that the block will take for it.
-  // After an invalidation the model's frame must be the background itself.
-  task automatic queue_frame(input scene picture, input int n);
+  // Frame n of a picture through the model, under the set that the block
+  // will take for it. After an invalidation the model's frame must be the
+  // background itself.
+  function automatic void model_frame(scene picture, int n, output logic [59:0] prev[], output logic [59:0] next[],
+                                      output logic [59:0] bg[], output logic [59:0] out[]);
     bit background_only;
-    logic [59:0] prev[];
-    logic [59:0] next[];
-    logic [59:0] bg[];
-    logic [59:0] out[];
     if (picture.width != int'(frame_set.width) || picture.height != int'(frame_set.height)) begin
       bench_fail($sformatf("bench: %0dx%0d picture for a %0dx%0d set", picture.width, picture.height, frame_set.width,
                            frame_set.height));
@@ -648,15 +764,23 @@ module topi_ovl_tb;
     if (out.size() != bg.size()) begin
       bench_fail($sformatf("model returned %0d beats for a frame of %0d", out.size(), bg.size()));
     end
-    frames_queued++;
     if (background_only) begin
       foreach (out[i]) begin
         if (out[i] !== bg[i]) begin
-          bench_fail($sformatf("model: frame %0d follows an invalidation but beat %0d is %h, not the background %h",
-                               frames_queued, i, out[i], bg[i]));
+          bench_fail($sformatf("model: frame %0d follows an invalidation but beat %0d is %h, not the background %h", n, i,
+                               out[i], bg[i]));
         end
       end
     end
+  endfunction
+
+  task automatic queue_frame(input scene picture, input int n);
+    logic [59:0] prev[];
+    logic [59:0] next[];
+    logic [59:0] bg[];
+    logic [59:0] out[];
+    model_frame(picture, n, prev, next, bg, out);
+    frames_queued++;
     push_frame(prev, next, bg, out, picture.width, frames_queued, prev.size(), bg.size());
     last_prev = prev;
     last_bg   = bg;
@@ -702,8 +826,110 @@ module topi_ovl_tb;
   endtask
 
   // ==========================================================================
+  // Frames followed through video resets
+  // ==========================================================================
+
+  // The producers are fed whole frames ahead and keep them through a video
+  // reset. A frame's expected output is made when its first background beat
+  // is taken, so the bench follows whichever frame the block starts.
+  bit   follow_frames  = 1'b0;
+  scene follow_picture;
+  int   follow_next    = 0;
+
+  function automatic void feed_frame(scene picture, int n);
+    logic [59:0] prev[];
+    logic [59:0] next[];
+    logic [59:0] bg[];
+    int          beats_per_line;
+    beats_per_line = picture.width / 2;
+    picture.render(n, prev, next, bg);
+    foreach (bg[i]) begin
+      u_prev_source.push(make_beat(0, i, beats_per_line, prev[i], n));
+      u_next_source.push(make_beat(1, i, beats_per_line, next[i], n));
+      u_bg_source.push(make_beat(2, i, beats_per_line, bg[i], n));
+    end
+  endfunction
+
+  // Four frames or more queued on every producer
+  function automatic void feed_ahead();
+    while (u_bg_source.pending() < 2 * int'(frame_set.width) * int'(frame_set.height)) begin
+      feed_frame(follow_picture, follow_next);
+      follow_next++;
+    end
+  endfunction
+
+  function automatic void expect_frame(scene picture, int n);
+    logic [59:0]    prev[];
+    logic [59:0]    next[];
+    logic [59:0]    bg[];
+    logic [59:0]    out[];
+    expected_beat_t want;
+    int             beats_per_line;
+    beats_per_line = picture.width / 2;
+    model_frame(picture, n, prev, next, bg, out);
+    foreach (out[i]) begin
+      want.data       = out[i];
+      want.background = bg[i];
+      want.tuser      = (i == 0);
+      want.tlast      = (i % beats_per_line) == beats_per_line - 1;
+      want.frame      = n;
+      want.line       = i / beats_per_line;
+      want.beat       = i % beats_per_line;
+      u_out_sink.expect_beat(want);
+    end
+  endfunction
+
+  always @(posedge clk_video) begin
+    if (follow_frames && rst_video_n && s_bg_tvalid && s_bg_tready && u_bg_source.offered.index == 0) begin
+      expect_frame(follow_picture, u_bg_source.offered.frame);
+    end
+  end
+
+  // Producer's head has moved past frame n
+  function automatic bit handed_over(int stream, int n);
+    case (stream)
+      0:       return u_prev_source.pending() == 0 || u_prev_source.beats[0].frame > n;
+      1:       return u_next_source.pending() == 0 || u_next_source.beats[0].frame > n;
+      default: return u_bg_source.pending() == 0 || u_bg_source.beats[0].frame > n;
+    endcase
+  endfunction
+
+  // Input has taken at least count beats of frame n
+  function automatic bit taken_beats(int stream, int n, int count);
+    return taken[stream].frame > n || (taken[stream].frame == n && taken[stream].index >= count - 1);
+  endfunction
+
+  // Output frames started since mark, seen at a falling edge
+  task automatic wait_output_frames(input int count, input int mark, input string what);
+    longint deadline;
+    deadline = cycle + 20_000;
+    while (u_out_sink.frame_start_cycle.size() < mark + count) begin
+      @(negedge clk_video);
+      if (cycle > deadline) begin
+        bench_fail($sformatf("%s: only %0d frames output after the video reset", what,
+                             u_out_sink.frame_start_cycle.size() - mark));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
+
+  // Asserted and released at falling edges, while the producers keep
+  // offering and hold each offered beat
+  task automatic pulse_video_reset(input int low_cycles);
+    rst_video_n = 1'b0;
+    u_out_sink.flush();
+    invalidate_state();
+    #(period_ns * 0.1);
+    if (s_prev_tready !== 1'b0 || s_next_tready !== 1'b0 || s_bg_tready !== 1'b0 || m_out_tvalid !== 1'b0) begin
+      bench_fail("video reset did not take tready and m_out_tvalid low at once");
+    end
+    repeat (low_cycles) @(negedge clk_video);
+    rst_video_n = 1'b1;
+    frame_set   = registers;
+  endtask
 
   // Asserted between clock edges. The sources let go of their offers when
   // withdraw is set, else they keep offering through the reset.
@@ -822,7 +1048,6 @@ module topi_ovl_tb;
     end
     frame_cycles = u_out_sink.frame_start_cycle[4] - u_out_sink.frame_start_cycle[3];
     $display("workload: frame_cycles counted from the output frame start of frame 4 to that of frame 5");
-    $display("workload: background to output latency %0d cycles", latency_reference);
     $display("FIGURE frame_cycles %0d", frame_cycles);
     $display("FIGURE frame_width 1920");
     $display("FIGURE frame_lines 64");
@@ -925,6 +1150,94 @@ module topi_ovl_tb;
     if (bist[0] !== 1'b0 || bist[2:1] === 2'b01) begin
       bench_fail($sformatf("memory BIST ran or waits after video reset: status %b", bist));
     end
+
+    reset_alignment();
+  endtask
+
+  // Frames back to back through video resets at the frame boundary. Every
+  // frame after a reset must take one frame number on all three inputs,
+  // which the output start check and the model's composite both judge.
+  task automatic reset_alignment();
+    int left[8]  = '{0, 1, 2, 4, 6, 7, 9, 12};
+    int held[7]  = '{4, 1, 2, 3, 4, 3, 1};
+    int delay[7] = '{0, 12, 40, 5, 27, 40, 0};
+    int frame_beats;
+    int frames_before;
+    int mark;
+    int frame;
+    int resets;
+
+    configure(frame_config(64, 16));
+    follow_picture = news_scene(64, 16, 19);
+    frame_beats    = 64 * 16 / 2;
+    follow_next    = 0;
+    follow_frames  = 1'b1;
+    resets         = 0;
+    feed_ahead();
+    frames_before = u_out_sink.frame_start_cycle.size();
+    mark          = frames_before;
+
+    // Background in the last beats of a frame
+    foreach (left[i]) begin
+      feed_ahead();
+      wait_output_frames(3, mark, "background in the last beats");
+      while (taken[2].index != frame_beats - 1 - left[i]) begin
+        @(negedge clk_video);
+      end
+      pulse_video_reset(1 + i % 4);
+      mark = u_out_sink.frame_start_cycle.size();
+      resets++;
+    end
+
+    // One input, or both sources, keeps its first beat back between frames
+    // (bit 0 prev, bit 1 next, bit 2 bg)
+    foreach (held[i]) begin
+      feed_ahead();
+      wait_output_frames(3, mark, "first beat kept back");
+      frame                    = first_taken[2];
+      u_prev_source.hold_first = held[i][0];
+      u_next_source.hold_first = held[i][1];
+      u_bg_source.hold_first   = held[i][2];
+      while (!handed_over(0, frame) || !handed_over(1, frame) || !handed_over(2, frame)) begin
+        @(negedge clk_video);
+      end
+      repeat (delay[i]) @(negedge clk_video);
+      pulse_video_reset(4 - i % 4);
+      u_prev_source.hold_first = 1'b0;
+      u_next_source.hold_first = 1'b0;
+      u_bg_source.hold_first   = 1'b0;
+      mark = u_out_sink.frame_start_cycle.size();
+      resets++;
+    end
+
+    // Sources into the next frame. They can get there only after the frame
+    // start, which takes the first background beat with theirs.
+    for (int count = 1; count <= 12; count++) begin
+      feed_ahead();
+      wait_output_frames(3, mark, "sources into the next frame");
+      frame = first_taken[2];
+      while (!taken_beats(0, frame + 1, count) || !taken_beats(1, frame + 1, count)) begin
+        @(negedge clk_video);
+      end
+      if (first_taken[2] != frame + 1) begin
+        bench_fail($sformatf("reset alignment: sources took %0d beats of frame %0d before its first background beat",
+                             count, frame + 1));
+      end
+      pulse_video_reset(1 + count % 4);
+      mark = u_out_sink.frame_start_cycle.size();
+      resets++;
+    end
+
+    // The frames still queued, then stop following
+    feed_ahead();
+    wait_output_frames(2, mark, "last reset");
+    while (u_prev_source.pending() > 0 || u_next_source.pending() > 0 || u_bg_source.pending() > 0) begin
+      @(negedge clk_video);
+    end
+    wait_output(0, 20_000);
+    follow_frames = 1'b0;
+    $display("reset_video: %0d resets at frame boundaries, %0d output frames checked", resets,
+             u_out_sink.frame_start_cycle.size() - frames_before);
   endtask
 
   // ==========================================================================
@@ -1092,6 +1405,24 @@ module topi_ovl_tb;
   // Output backpressure
   // ==========================================================================
 
+  function automatic void mark_timed();
+    timed_mark = latency_timed;
+    first_mark = latency_first;
+  endfunction
+
+  // Every beat of count frames timed since the mark, and a first beat in each
+  task automatic expect_all_timed(input int count, input int frame_beats, input string what);
+    longint timed;
+    longint first;
+    timed = latency_timed - timed_mark;
+    first = latency_first - first_mark;
+    if (timed != longint'(count) * frame_beats || first != count) begin
+      bench_fail($sformatf("%s: %0d background beats timed, %0d of them first beats, expected %0d and %0d", what, timed,
+                           first, count * frame_beats, count));
+    end
+    mark_timed();
+  endtask
+
   task automatic run_backpressure();
     scene picture;
     configure(frame_config(256, 32));
@@ -1099,10 +1430,7 @@ module topi_ovl_tb;
 
     queue_frames(picture, 0, 2);
     wait_output(0);
-    if (latency_reference < 0) begin
-      bench_fail("no background beat was timed");
-    end
-    $display("backpressure: background to output latency %0d cycles", latency_reference);
+    expect_all_timed(2, 256 * 32 / 2, "two frames without backpressure");
 
     u_out_sink.set_ready(1, 50);
     queue_frames(picture, 2, 2);
@@ -1112,7 +1440,6 @@ module topi_ovl_tb;
     queue_frames(picture, 4, 1);
     wait_output(0);
 
-    latency_strict = 1'b0;
     u_out_sink.set_ready(1, 85);
     u_prev_source.gap_percent = 15;
     u_next_source.gap_percent = 10;
@@ -1120,18 +1447,32 @@ module topi_ovl_tb;
     queue_frames(picture, 5, 1);
     wait_output(0);
 
-    latency_strict            = 1'b1;
     u_prev_source.gap_percent = 0;
     u_next_source.gap_percent = 0;
     u_bg_source.gap_percent   = 0;
     u_out_sink.set_ready(0);
-    latency_checked = 0;
+    mark_timed();
     queue_frames(picture, 6, 1);
     wait_output(0);
-    if (latency_checked < 256 * 32 / 2 - 8) begin
-      bench_fail($sformatf("only %0d beats timed after backpressure", latency_checked));
-    end
-    $display("backpressure: longest background to output time %0d cycles", latency_max);
+    expect_all_timed(1, 256 * 32 / 2, "frame after backpressure");
+
+    // Smallest frames back to back, every input valid in every cycle
+    wait_frames_complete();
+    configure(frame_config(64, 16));
+    picture = news_scene(64, 16, 25);
+    mark_timed();
+    queue_frames(picture, 0, 6);
+    wait_output(0);
+    expect_all_timed(6, 512, "small frames back to back");
+
+    // The same with both sources in bursts, the background always valid
+    u_prev_source.set_bursts(5, 40, 1, 12);
+    u_next_source.set_bursts(5, 40, 1, 12);
+    queue_frames(picture, 6, 6);
+    wait_output(0);
+    expect_all_timed(6, 512, "small frames with source bursts");
+    u_prev_source.set_bursts(0, 0, 0, 0);
+    u_next_source.set_bursts(0, 0, 0, 0);
   endtask
 
   // ==========================================================================
@@ -1477,6 +1818,22 @@ module topi_ovl_tb;
       bench_fail($sformatf("only %0d cycles between frames, March C- over four groups needs %0d", gap, MARCH_CYCLES));
     end
     tap_expect_idcode("after BIST");
+
+    // A capture that meets a video reset reads the result before it or the
+    // cleared one, and the cleared one afterwards
+    for (int i = 0; i < 24; i++) begin
+      bist_start_in_reset($sformatf("capture %0d", i));
+      bist_capture_across_reset(3.0 + 8.3 * i, 1 + i % 4, bist);
+      if (bist !== 14'h0006 && bist !== 14'h0000) begin
+        bench_fail($sformatf("MBIST_STATUS captured %h with a reset pulse of %0d cycles %.1f ns before the edge",
+                             bist, 1 + i % 4, 3.0 + 8.3 * i));
+      end
+      tap.shift_dr(14, 64'h0, data);
+      if (data[13:0] !== 14'h0000) begin
+        bench_fail($sformatf("MBIST_STATUS %h after a video reset, expected 0000", data[13:0]));
+      end
+    end
+    tap_expect_idcode("after captures across video resets");
   endtask
 
   // ==========================================================================
@@ -1637,6 +1994,11 @@ module topi_ovl_tb;
     if (u_out_sink.mismatches != 0) begin
       bench_fail($sformatf("%0d output beats wrong", u_out_sink.mismatches));
     end
+    if (latency_timed == 0) begin
+      bench_fail("no background beat was timed");
+    end
+    $display("%s: %0d background beats timed, %0d of them first beats", test_name, latency_timed, latency_first);
+    $display("FIGURE latency_cycles %0d", latency_max);
     $display("%s: %0d clk_video cycles, %0d output beats, %0d of them composited", test_name, cycle, u_out_sink.received,
              u_out_sink.composited);
     $display("BENCH PASS");
@@ -1651,9 +2013,13 @@ module topi_ovl_tb;
       "frame_sizes":   watchdog_cycles = 260_000;
       "review_cases":  watchdog_cycles = 170_000;
       "backpressure":  watchdog_cycles = 150_000;
-      "reset_video", "reset_ring", "reset_tap", "stream_errors", "ring_config", "bist": watchdog_cycles = 120_000;
+      "reset_video":   watchdog_cycles = 200_000;
+      "bist":          watchdog_cycles = 170_000;
+      "reset_ring", "reset_tap", "stream_errors", "ring_config": watchdog_cycles = 120_000;
       default:         bench_fail($sformatf("unknown test %s", test_name));
     endcase
+    u_prev_source.lead_beats = SOURCE_LEAD;
+    u_next_source.lead_beats = SOURCE_LEAD;
     power_up();
     powered = 1'b1;
   end

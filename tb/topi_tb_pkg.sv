@@ -95,13 +95,13 @@ package topi_tb_pkg;
   // Stream beats
   // ==========================================================================
 
-  // A beat offered by a source, with the frame index of a counted beat
+  // A beat offered by a source, with its index and frame number
   typedef struct packed {
     logic        tuser;
     logic        tlast;
     logic [59:0] data;
-    logic        counted;
     int          index;
+    int          frame;
   } source_beat_t;
 
   // A beat expected on the output, with its place for the report
