@@ -95,7 +95,6 @@ module topi_frame_control
   localparam int LEAD_BITS = $clog2(SOURCE_LEAD + 1);
 
   localparam logic [LEAD_BITS-1:0] LEAD_FULL = LEAD_BITS'(SOURCE_LEAD);
-  localparam logic [LEAD_BITS-1:0] LEAD_LAST = LEAD_BITS'(SOURCE_LEAD - 1);
 
   logic                 frame_active;
   logic                 src_pending;
@@ -238,14 +237,15 @@ module topi_frame_control
 
   // A background beat is taken only when the step of the cycle after takes
   // it: the lead is then complete, both sources still hold a beat for that
-  // step, and the background head is free. Its latency is then fixed.
-  assign lead_done_after = (lead_count_next == LEAD_FULL)
-                         | (step_next & (lead_count_next == LEAD_LAST));
+  // step, and the background head is free. Its latency is then fixed. The
+  // sources count only when both buffers are full, which the buffers reach
+  // whenever the sources keep up, so that m_out_tready enters only through
+  // the pop of the background head.
+  assign lead_done_after = lead_count_next == LEAD_FULL;
 
   assign sources_after = ~src_pending_next
                        | (~prev_frame_open_next & ~next_frame_open_next)
-                       | ((prev_fill_next[1] | (prev_fill_next[0] & ~src_pop_next))
-                          & (next_fill_next[1] | (next_fill_next[0] & ~src_pop_next)));
+                       | (prev_fill_next[1] & next_fill_next[1]);
 
   assign bg_take_more = frame_active_next & lead_done_after & sources_after & (~bg_fill_next | bg_pop_next);
 
