@@ -3,36 +3,21 @@
 # Build, flow and sign-off targets of Topi-OVL
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/topi_ovl.toml
+SIGNOFF_CONFIG := signoff/topi_ovl_2_0.toml
 SIGNOFF_CORES  ?= 8
 
-# Release that sign-off, the checks and the hand-off views take. Release 1.0
-# is the flow's own final database, release 1.1 that database after the
-# metal-only ECO, and release 2.0 the same netlist placed and routed again
-# with spare cells and port buffers at the pins.
+# Release 2.0 is the only release built from this RTL. Releases 1.0 and 1.1
+# were built from the RTL before it and are made at commit 3e51e73.
 RELEASE ?= 2.0
-ifeq ($(RELEASE),1.0)
-  RELEASE_CONFIG  = signoff/topi_ovl.toml
-  RELEASE_VARIANT = base
-  RELEASE_STAGE   = finish
-  RELEASE_CHAINS  = base
-  RELEASE_PLACE   = place
-else ifeq ($(RELEASE),1.1)
-  RELEASE_CONFIG  = signoff/topi_ovl_1_1.toml
-  RELEASE_VARIANT = release_1_1
-  RELEASE_STAGE   = metal-finish
-  RELEASE_CHAINS  = base
-  RELEASE_PLACE   = place
-else ifeq ($(RELEASE),2.0)
-  RELEASE_CONFIG  = signoff/topi_ovl_2_0.toml
-  RELEASE_VARIANT = release_2_0
-  RELEASE_STAGE   = finish-2.0
-  RELEASE_CHAINS  = release_2_0
-  RELEASE_PLACE   = place-2.0
-  RELEASE_SETTINGS = flow/release_2_0
-else
-  $(error RELEASE must be 1.0, 1.1 or 2.0)
+ifneq ($(RELEASE),2.0)
+  $(error release $(RELEASE) is built at commit 3e51e73, with make signoff RELEASE=$(RELEASE))
 endif
+RELEASE_CONFIG   = signoff/topi_ovl_2_0.toml
+RELEASE_VARIANT  = release_2_0
+RELEASE_STAGE    = finish-2.0
+RELEASE_CHAINS   = release_2_0
+RELEASE_PLACE    = place-2.0
+RELEASE_SETTINGS = flow/release_2_0
 
 .PHONY: all bench function ci-function early ci signoff release clean
 
@@ -109,7 +94,7 @@ release:
 
 clean:
 	rm -rf build/flow build/signoff build/checks build/handoff build/power build/ir \
-	  build/clock_tree build/clock_tree_shift build/clock_tree_shift_start build/gds_compare \
+	  build/clock_tree build/clock_tree_shift \
 	  build/clock_estimate build/clock_estimate_old \
 	  build/scan_shift build/reset_x build/bist_netlist build/spare_check build/pin_compare
 
@@ -119,16 +104,11 @@ clean:
 
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 CHECKS = state-fill check-floorplan clock-tree clock-tree-shift power-ratio-final ir-maps scan-shift reset-x \
-         bist-netlist
-ifeq ($(RELEASE),1.1)
-  CHECKS += clock-tree-shift-start gds-compare gds-compare-fault
-endif
-ifeq ($(RELEASE),2.0)
-  CHECKS += port-buffers port-buffers-fault spare-check spare-check-fault clock-estimate clock-estimate-old
-  CLOCK_ESTIMATE_TREE = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/release_2_0/4_cts.odb
-endif
+         bist-netlist port-buffers port-buffers-fault spare-check spare-check-fault clock-estimate \
+         clock-estimate-old
+CLOCK_ESTIMATE_TREE = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/release_2_0/4_cts.odb
 
-.PHONY: checks $(CHECKS) clock-tree-shift-start gds-compare gds-compare-fault power-ratio handoff handoff-views
+.PHONY: checks $(CHECKS) power-ratio handoff handoff-views
 .PHONY: clock-estimate clock-estimate-old
 
 # Runs every check and lists each result in build/checks/summary.txt
@@ -159,11 +139,6 @@ clock-tree: $(RELEASE_STAGE)
 clock-tree-shift: $(RELEASE_STAGE)
 	SDC=constraints/shift.sdc OUT=build/clock_tree_shift scripts/clock_tree.sh $(FINAL_RESULTS)/6_final.odb
 
-# The shift check must refuse the ECO's start, release 1.0, whose ring
-# registers arrive too late
-clock-tree-shift-start: finish
-	! SDC=constraints/shift.sdc OUT=build/clock_tree_shift_start scripts/clock_tree.sh $(FLOW_RESULTS)/6_final.odb
-
 # The clock tree stage's placement estimate of clk_video against the routed
 # and extracted tree of the release. Both databases are read as they stand,
 # so the flow is not run. The estimate takes release 2.0's clock wire
@@ -189,28 +164,13 @@ clock-estimate-old:
 	cat build/clock_estimate_old/verdict.txt
 	grep -h "^CLOCK ESTIMATE FAIL: slow latest arrival" build/clock_estimate_old/verdict.txt
 
-# Release 1.1 against release 1.0, layer by layer: no base layer may differ,
-# and only the ECO's layers may
 PYTHON_EXE ?= python3
-GDS_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-gds-compare: metal-finish
-	$(PYTHON_EXE) scripts/gds_compare.py --may-change $(METAL_ECO_LAYERS) $(GDS_LAYER_MAP) \
-	  $(FLOW_RESULTS)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
-
-# The comparison must refuse release 1.0 with one flip-flop moved
-gds-compare-fault: finish
-	mkdir -p build/gds_compare
-	$(PYTHON_EXE) tests/cases/gds_moved_cell.py $(FLOW_RESULTS)/6_final.gds build/gds_compare/moved_cell.gds
-	! $(PYTHON_EXE) scripts/gds_compare.py --may-change $(METAL_ECO_LAYERS) $(GDS_LAYER_MAP) \
-	  $(FLOW_RESULTS)/6_final.gds build/gds_compare/moved_cell.gds > build/gds_compare/moved_cell.log
-	grep -h "^GDS COMPARE FAIL" build/gds_compare/moved_cell.log
 
 # Reads the activity that power-ratio-final leaves in build/power
 ir-maps: $(RELEASE_STAGE)
 	scripts/ir_maps.sh $(FINAL_RESULTS)/6_final.odb
 
-# The chain order is written by scan stitching, and release 1.1's ECO
-# changes no scan connection of release 1.0
+# The chain order is written by scan stitching
 scan-shift: $(RELEASE_STAGE)
 	SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) scripts/scan_shift.sh $(FINAL_NETLIST)
 
@@ -280,9 +240,7 @@ HANDOFF_VIEWS   = topi_ovl.gds topi_ovl.lef topi_ovl.v topi_ovl_scan_chains.txt 
 # Release 2.0's LEF must keep release 1.1's pins
 handoff: $(RELEASE_STAGE)
 	$(MAKE) handoff-views
-ifeq ($(RELEASE),2.0)
 	$(MAKE) --no-print-directory lef-compare lef-compare-fault
-endif
 
 handoff-views:
 	mkdir -p $(HANDOFF_DIR)/logs

@@ -103,9 +103,11 @@ Specification and the constraints.
          deadlocks.                                              at a video reset is acknowledged as
                                                                  aborted without a run.
 
-   R21   After a video reset the sources and the       Serious   Each input discards beats until           Bench runs reset_video and
-         background can stay one frame apart.                    ``tuser``, and a frame starts only when   stream_errors (passes on RTL, commit 3feffa5)
-                                                                 all three inputs present ``tuser``.
+   R21   After a video reset the sources and the       Serious   Each input discards beats until           Bench run reset_video, 27 resets
+         background can stay one frame apart.                    ``tuser``. The three inputs take the      around the frame boundary (fails on
+                                                                 first beats of a frame in one cycle, and  the RTL of commit f3e4051, passes
+                                                                 each stops at its frame's counted last    from commit d595e82)
+                                                                 beat (change C13).
 
    R22   Scan capture (``test_mode`` 1, ``scan_en``    Serious   The shift constraints fix only            Sign-off timing in shift mode
          0) is timed in no mode, because shift mode              ``test_mode`` at 1 and leave ``scan_en``  (placed shift +9.26 ns, run 3; sign-off not run)
@@ -136,7 +138,12 @@ budgets, the pins against release 1.1 and the clock trees, on the placed and clo
 of the first build, and gave the findings J1 to J11 of Table 7. The second build of release 2.0
 changed its repair margins, its ECO, the port buffers after repair and the clock regions beside the
 SRAM rows. Those changes were reviewed in the same way, on their scripts and on run 21's database,
-with the findings K1 to K3 of Table 8, and the runs of the second build added K4 to K7.
+with the findings K1 to K3 of Table 8, and the runs of the second build added K4 to K7. Three
+faults of the RTL seen at the ports led to the thirteenth change (C13), a change of the input rules
+and of the BIST result, laid out again as release 2.0. Its review read the requirements and the
+revised specification and interface alone, worked the cases around a frame start, a reset and a
+BIST request cycle by cycle on a model of the stated rules, and gave the findings L1 to L7 of
+Table 9.
 
 .. table:: Table 3. Changes to the plan
 
@@ -237,6 +244,16 @@ with the findings K1 to K3 of Table 8, and the runs of the second build added K4
                                                        ECO rounds on the final routes, port      findings K1 to K7.
                                                        buffers fixed again at the floorplan's
                                                        place, region buffers in the row gaps.
+
+   C13   Each input took the next frame's first beats  The three inputs take a frame's first     Bench runs backpressure,
+         alone, so a video reset left the sources and  beats in one cycle and stop at its        reset_video and bist, with every
+         the background a frame apart for good (R21).  counted last beat. The background takes   background beat timed (each case
+         A background beat waited in its buffer for    a beat only when the next cycle's step    fails on the RTL of commit f3e4051).
+         the frame start (37 cycles) or behind a       consumes it, so its buffer is one         Reviewed, findings L1 to L7. Layout
+         source stall (up to 48). MBIST_STATUS read    register. The BIST aborted and fail bits  and sign-off in the run record of
+         done with cleared bits across a video reset.  lose their reset and clear when a         the RTL change.
+                                                       request is taken. Input port buffers
+                                                       held with dont_touch.
    ====  ============================================  ========================================  ==================================
 
 .. table:: Table 4. Findings of the change review
@@ -440,4 +457,53 @@ with the findings K1 to K3 of Table 8, and the runs of the second build added K4
          made the routed tree 0.2 ns wider than the
          estimate and set the latest register and the
          lead of block banks 4 and 6.
+   ====  ============================================  ========  ========================================  ====================================
+
+The review of change C13 gave the findings in Table 9.
+
+.. table:: Table 9. Findings of the review of the input rules and the BIST result
+
+   ====  ============================================  ========  ========================================  ====================================
+   ID    Failing case                                  Severity  Fix or reason for none                    Cover
+   ====  ============================================  ========  ========================================  ====================================
+   L1    A BIST request that reaches frame control in  Serious   The engine's idle signal falls in the     Reasoned on the RTL. No bench case
+         the cycle of the three first handshakes had             handshake cycle, one cycle before its     puts a request in that cycle.
+         two outcomes in the documents, and the                  second idle check, and the documents
+         engine's wait condition was met in that                 name the cycle that decides (Interface
+         cycle, so it could take the SRAMs as the                3.2, Table 10, specification 8.1 and
+         frame started.                                          11.2).
+
+   L2    Taking a background beat needs                Serious   The documents state that these inputs     Sign-off setup in func and bist at
+         ``m_out_tready`` and the sources' ``tvalid``            enter the decision (Interface 3.3 and     the slow corner, run record of the
+         of the same cycle. Left out, a beat is lost             3.4, specification 2.2 and 8.2). The      RTL change
+         behind a full output buffer, or the frame               path from the east pin of
+         takes 1,555,214 cycles.                                 ``m_out_tready`` to the west inputs'
+                                                                 ``tready`` registers is timed by
+                                                                 sign-off.
+
+   L3    A start acknowledged as aborted after a       Serious   The fail bits and aborted are cleared     Bench run bist (start in video
+         video reset could read the fail bits of the             at the abort too, so it reads 0x0006      reset reads 0006, 24 rounds)
+         run before it (0x000E).                                 (Table 10).
+
+   L4    "A video reset clears the result" against     Serious   The TAP masks bits 2 to 13 with the       Bench run bist, four-state reset
+         "clears done only": after a reset the old               synchronized done, and Table 9 says so.   check
+         fail bits would read with done 0, and they
+         are unknown at power-up.
+
+   L5    The first background beat of a frame leaves   Serious   No fix in the block: the first beats are  Bench sources keep each frame's lead
+         after more than 16 cycles when a source gap             taken together to keep the inputs on one  free of gaps. Listed as a weakness
+         falls in the frame's lead (17 and 18 for                frame. The integration notes require the  in the README.
+         gaps of 2 and 3).                                       fetch block to start each frame without
+                                                                 a gap.
+
+   L6    A video reset asserted within the reset       Minor     Stated as a limitation. The integration   None
+         tree's skew before the edge of the three                notes require ``rst_video_n`` to fall
+         first handshakes can clear one ``tready``               synchronously to ``clk_video``.
+         after its producer sampled it.
+
+   L7    Wording: the sources' beat for a step that    Minor     Reworded, and the input buffers' clock    Interface 3.2 and 3.3
+         takes none, "no input takes the first beat"             stated.
+         against a short frame, when the result bits
+         change, and the clock of the background
+         register.
    ====  ============================================  ========  ========================================  ====================================

@@ -110,6 +110,15 @@ registers directly, and the tester holds them still through shift and capture. O
 chip must hold ``scan_in`` low. The func and bist constraints set it to 0 by case analysis, which
 is safe because ``scan_en`` is 0 there and no scan input reaches a register's data.
 
+The three stream inputs take the first beats of a frame in one cycle, and the background input
+takes a beat only when the step of the next cycle consumes it (Topi-OVL Interface, section 3). Every
+background beat but the first of a frame therefore leaves 8 cycles after its handshake while
+``m_out_tready`` is high, whatever the sources do. The first one leaves after 15 cycles when the
+fetch block offers beats 1 to 6 of both sources in the cycles after the first beats are taken, and
+each idle cycle there adds one. Two idle cycles put it over the 16-cycle limit, so the fetch block
+must start every frame without a gap. ``m_out_tready`` and the stream ``tvalid`` inputs reach the
+inputs' ``tready`` registers within the cycle, under the budgets of Table 2.
+
 2.2 Electrical assumptions
 --------------------------
 
@@ -282,6 +291,12 @@ two-stage synchronizer. A reset ends at the second rising edge of its clock afte
 so its clock must run while it is released. The effects of a reset of one domain alone are given in
 the Topi-OVL Specification, section 10.2, and the ports around it in the Topi-OVL Interface,
 section 9. A reset of one domain never needs a reset of another.
+
+``rst_video_n`` must fall synchronously to ``clk_video``, from a register on the chip's tree or
+together with the resets of the three stream producers. A reset that falls within the skew of the
+block's reset tree before the edge that completes a frame's three first handshakes could clear one
+input's ``tready`` after its producer has sampled it and leave that input a frame ahead (Topi-OVL
+Interface, section 3.2).
 
 Any order of release is allowed. The following order gives a first frame with the chip's own
 configuration:

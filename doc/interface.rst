@@ -119,8 +119,8 @@ output alike.
 
 Each input has a skid buffer whose ``tready`` is a register, two beats deep on ``s_prev`` and
 ``s_next`` and one beat on ``s_bg``. ``tready`` is low during a video reset and may rise in the
-first cycle after it. No input takes the first beat of a frame on its own. The three inputs take
-their first beats together, in the cycle after one in which:
+first cycle after it. Between frames no input takes a beat with ``tuser`` = 1 on its own. The
+three inputs take the first beats of a frame together, in the cycle after one in which:
 
 * all three inputs offer a beat with ``tuser`` = 1,
 * the previous frame is complete and every input buffer is empty,
@@ -128,12 +128,16 @@ their first beats together, in the cycle after one in which:
 * no BIST run is pending or running.
 
 A producer holds an offered beat until it is taken, so the three handshakes fall in one cycle. The
-frame starts in the next cycle, and a BIST request that arrives after the first beats were taken
-waits for that frame. Between frames a beat with ``tuser`` = 0 is taken and discarded, at most one
-every second cycle on each input, and sets that input's discard flag.
+frame starts in the next cycle. A BIST request that frame control sees in the cycle that decides the
+handshake, or earlier, goes first, and one seen later waits for the frame. Between frames a beat
+with ``tuser`` = 0 is taken and discarded, at most one every second cycle on each input, and sets
+that input's discard flag.
 
 Every input has thus taken the first beats of the same frames at every cycle, and no input can run
-a frame ahead of the others after a reset. A frame is complete when its last output beat has
+a frame ahead of the others after a reset. This assumes that ``rst_video_n`` falls at all three
+``tready`` registers before the same clock edge. A reset asserted within the skew of the reset tree
+before an edge that completes the three handshakes could clear one ``tready`` after its producer
+has sampled it, so ``rst_video_n`` is asserted synchronously to ``clk_video`` (integration notes). A frame is complete when its last output beat has
 entered the output buffer and its search and state writes have finished, tens of cycles after its
 last input beat.
 
@@ -150,9 +154,11 @@ Each input takes the beats of its frame up to the W/2 x H-th, counted from the f
 after it until the next frame start. A source takes a beat whenever its buffer has room after the
 next step, so the sources run at most L + 2 beats ahead of the background. The background input
 takes a beat only when the step of the following cycle consumes it, that is, when the lead is
-complete, both sources hold their beat for that step and the background buffer is free. A source
-stream that stalls therefore holds the background at its producer, and no background beat waits
-inside the block.
+complete, both sources hold their beat for that step if it takes source beats, and the background
+register is free. This decision takes ``s_prev_tvalid``, ``s_next_tvalid`` and ``m_out_tready`` of
+the same cycle. A source stream that stalls therefore holds the background at its producer, and a
+background beat other than the first of a frame waits inside the block only while the output buffer
+is full. All input buffers are clocked by ``clk_video``, not by the gated pipeline clock.
 
 Within a frame ``tuser`` and ``tlast`` are checked against the position counters and not obeyed.
 Each beat is processed at its counted position, and a mismatch sets an error flag of its input, as
@@ -185,8 +191,8 @@ a frame start.
 
 ``m_out_tdata`` carries the composited beat, and ``m_out_tuser`` and ``m_out_tlast`` come from the
 position counters. ``m_out_tvalid`` is low during a video reset. The output has a two-entry buffer,
-and ``m_out_tready`` goes only into that buffer. When the buffer is full the whole datapath stops,
-and through the step rule so do the inputs.
+and ``m_out_tready`` goes into that buffer and into the inputs' ``tready`` decision of section 3.3.
+When the buffer is full the whole datapath stops, and through the step rule so do the inputs.
 
 Latency is counted from the cycle of a beat's ``s_bg`` handshake to the cycle of the ``m_out``
 handshake of the composited beat. While ``m_out_tready`` is high, every background beat but the
@@ -379,8 +385,8 @@ MBIST_STATUS captures the fields in Table 9.
    0         busy        A start request is raised and its handshake has not returned
                          to idle.
 
-   1         done        The last run has ended. Qualifies bits 2 to 13. Bits 1 to
-                         13 read 0 while busy is 1.
+   1         done        The last run has ended. Qualifies bits 2 to 13, which read 0
+                         while done is 0. Bits 1 to 13 read 0 while busy is 1.
 
    2         aborted     The last request was acknowledged without a run, after a
                          video reset.
@@ -457,10 +463,9 @@ first three rows concern the internal memories and are given because they fix wh
    |                                | buffer to drain. The next frame is held off until the run ends,  |
    |                                | with its first beats not taken from the producers.               |
    +--------------------------------+------------------------------------------------------------------+
-   | BIST start and the first beats | A request that reaches frame control in the cycle in which all   |
-   | of a frame offered in one      | three first beats are offered goes first, and the beats are      |
-   | cycle                          | taken after the run. Once the first beats are taken, the frame   |
-   |                                | starts and the run waits for it.                                 |
+   | BIST start and the first beats | A request that frame control sees in the cycle that decides the  |
+   | of a frame                     | handshake, or earlier, goes first, and the beats are taken after |
+   |                                | the run. A request seen later waits for that frame.              |
    +--------------------------------+------------------------------------------------------------------+
    | MBIST_CTRL start while busy    | Ignored.                                                         |
    +--------------------------------+------------------------------------------------------------------+
@@ -476,7 +481,8 @@ first three rows concern the internal memories and are given because they fix wh
    | pending                        | copy request follows.                                            |
    +--------------------------------+------------------------------------------------------------------+
    | Video reset with a BIST start  | The start is acknowledged without a run, with done and aborted   |
-   | raised                         | set.                                                             |
+   | raised                         | set and every fail bit clear (MBIST_STATUS 0x0006 once busy      |
+   |                                | falls).                                                          |
    +--------------------------------+------------------------------------------------------------------+
    | Video reset during a BIST run  | The run is abandoned and the state is invalid. The start, if     |
    |                                | still raised, is acknowledged as aborted.                        |

@@ -135,7 +135,8 @@ state written for the next frame.
 The windows, the search, the state units with their SRAM wrappers and the pixel path are clocked by
 ``clk_pipe``, a gated copy of ``clk_video``. Its enable ``pipe_en`` is a register that is high when
 the two-entry output buffer can take a beat in the next cycle. When the buffer is full the whole
-datapath freezes, SRAM capture registers included, and ``m_out_tready`` drives nothing else.
+datapath freezes, SRAM capture registers included. Besides that buffer, ``m_out_tready`` enters
+only the inputs' ``tready`` decision (section 8.2).
 
 3 Pixel Format and Geometry
 ===========================
@@ -418,9 +419,9 @@ flops). A sender raises a request only while it sees the acknowledge low. A rece
 request that is high when its reset ends, which is harmless because an apply, a copy and a snapshot
 can be repeated. Multi-bit values (the staging set, the status holding register and the BIST result)
 cross only while the handshake holds them stable. The aborted and fail bits of the BIST result have
-no reset and change only when a start request is taken, while the TAP reads its own request as
-busy, so a video reset that clears done leaves them unchanged while the TAP's synchronized done
-falls.
+no reset. They are cleared when a start request is taken, while the TAP reads its own request as
+busy, and set only during a run or at an abort, while done is 0. A video reset that clears done
+therefore leaves them unchanged while the TAP's synchronized done falls.
 
 8 Frame Sequencing
 ==================
@@ -439,12 +440,13 @@ following hold:
 * no BIST run is pending or running.
 
 Each producer holds an offered beat, so the three handshakes fall in the same cycle. The frame
-starts in the next cycle and takes the newest complete set at that moment. A BIST request that
-reaches frame control in the cycle in which the first beats are offered prevents the start, and the
-run goes first. Once the first beats are taken, the frame starts and the run waits for it.
+starts in the next cycle and takes the newest complete set at that moment. A BIST request that frame
+control sees in the cycle that decides the handshake, or earlier, prevents the start, and the run
+goes first. A request seen later waits for the frame. The BIST engine's idle signal falls in the
+handshake cycle, one cycle before the engine's second idle check.
 
-Each input stops taking beats at the last beat of its frame by count, so no input takes a beat of
-the next frame before the others. After a reset each input therefore drops beats until the same
+Each input stops taking beats at the last beat of its frame by count, so between frames no input
+takes a beat of the next frame before the others. After a reset each input therefore drops beats until the same
 frame start, and no input can run a frame ahead of the others. This holds for a reset only. An
 input whose frame arrives short or without ``tuser`` stays a frame ahead of the others until the
 producers restart their streams together at a frame start (Topi-OVL Interface, section 3.3).
@@ -461,8 +463,8 @@ without sources while the frame drains.
 
 The sources take a beat whenever their two-beat buffers have room after the next step. The
 background input takes a beat only in a cycle after which the step that consumes it follows, which
-frame control decides from the lead count, the beats that each source buffer holds for that step
-and whether the background head is free. The step of the next cycle is known in the current one
+frame control decides from the lead count, the beats that each source buffer holds for that step if
+it takes source beats, and whether the background head is free. The step of the next cycle is known in the current one
 except for the output buffer's enable, which ``m_out_tready`` sets late in the cycle and which
 enters the decision last. The background buffer is therefore a single register, and a source stall
 holds the background at its producer.
@@ -596,8 +598,9 @@ Video reset.
   The pipeline, counters, shadow sets, error flags, frame counter and BIST engine are reset, and no
   complete set remains. ``s_*_tready`` and ``m_out_tvalid`` are low during the reset. The stored
   state becomes invalid. After the reset the video side raises its copy request, and it serves any
-  apply request that is high at that moment. A BIST start request that is high when the reset ends
-  is acknowledged as aborted, without a run. A run in progress at the reset is abandoned.
+  apply request that is high at that moment. A BIST start request that is high when the reset ends,
+  as its synchronizer shows it in the third cycle after, is acknowledged as aborted, without a run,
+  and with every fail bit cleared. A run in progress at the reset is abandoned.
 
 Ring reset.
   The register file returns to its defaults, the status counters are cleared, ERRORS and
@@ -659,8 +662,9 @@ TAP (Topi-OVL Interface, section 7) and proceeds as follows.
 
 #. The start request reaches the video domain through the handshake.
 #. The engine waits until the current frame is complete and the output buffer has drained, so
-   ``clk_pipe`` runs during the run. No new frame starts until the run ends. The inputs behave as
-   between frames, so the first beats of the next frame are not taken until the run ends.
+   ``clk_pipe`` runs during the run. The engine's idle signal is also low from the cycle in which
+   the first beats of a frame are taken. No new frame starts until the run ends. The inputs behave
+   as between frames, so the first beats of the next frame are not taken until the run ends.
 #. The engine takes the SRAMs. All memory enables are low for two cycles before and two cycles
    after each change of ``A_BIST_EN``, as the SRAM datasheet requires.
 #. The memories are tested in four groups, one after another: block banks 0 to 2, block banks 3 to
@@ -970,10 +974,14 @@ delay (about 0.1 ns at the slow corner) to the insertion of every sink. The chip
 against the block's insertion as the hand-off Liberty models give it (integration notes). A buffer
 is named ``port_buffer_`` followed by its port's name without brackets.
 
-The buffers themselves are not held with dont_touch, because repair_design stops (RSZ-3006) where
-it must buffer a net in front of a ``scan_out`` buffer. The global route stage's repair left three
-output buffers of run 21 PLACED, at their own cell and place. The global route stage and the ECO
-therefore fix every port buffer again after their repairs
+The buffers of the input ports, clock ports aside, are held with dont_touch from the floorplan on.
+Repair then buffers behind them and never sizes one up in place, where the larger cell no longer
+fits beside its neighbours. ``m_out_tready`` and the stream ``tvalid`` inputs fan out into the input
+readiness logic, and in the first layout of the RTL change of section 8.1 repair had sized both
+kinds up. The output buffers are not held, because repair_design stops (RSZ-3006) where it must
+buffer a net in front of a ``scan_out`` buffer. The global route stage's repair left three output
+buffers of run 21 PLACED, at their own cell and place. The global route stage and the ECO therefore
+fix every port buffer again after their repairs
 (``flow/release_2_0/port_buffers_fixed.tcl``), but only where its cell, place and orientation are
 still those of the floorplan's database, and otherwise the stage stops.
 

@@ -17,7 +17,7 @@ export ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Make
 OPENROAD_SCRIPT = RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
                   openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco finish metal-eco metal-finish
+.PHONY: synth floorplan place cts grt route eco finish
 .PHONY: place-timing check-floorplan check-floorplan-fault layout-image clean-flow
 
 # ----------------------------------------------------------------------------
@@ -27,6 +27,10 @@ OPENROAD_SCRIPT = RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
 # Each stage runs its ORFS steps only when the content of its inputs or of an
 # earlier stage has changed, and logs to build/flow/STAGE.log
 STAGE = flow/stage.sh
+
+# The stages below are release 1.0's flow, without release 2.0's settings.
+# Release 2.0 takes their synthesis and reads their settings; on this RTL
+# they build no release.
 
 SYNTH_INPUTS     = flow/config.mk flow/stages/synth.mk flow/synth.tcl flow/topi_ovl.sdc \
                    $(sort $(wildcard rtl/*.sv))
@@ -67,30 +71,6 @@ eco: route
 
 finish: eco
 	$(STAGE) finish eco "do-finish do-gds" $(FINISH_INPUTS)
-
-# ----------------------------------------------------------------------------
-# Release 1.1
-# ----------------------------------------------------------------------------
-
-# Release 1.0's final database rewired in metal, in the flow variant
-# release_1_1. The ECO writes the variant's 5_route.odb, and the flow's own
-# finishing steps then write its final database, netlist and GDS.
-include flow/stages/metal_eco.mk
-
-METAL_ECO_VARIANT = release_1_1
-METAL_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/$(METAL_ECO_VARIANT)
-METAL_ECO_INPUTS  = flow/stages/metal_eco.mk flow/metal_eco.tcl flow/metal_eco_timing.tcl \
-                    flow/metal_eco_opens.tcl flow/eco_extract.tcl flow/stages/eco.mk constraints/shift.sdc
-METAL_FINISH_INPUTS = $(FINISH_INPUTS)
-
-metal-eco: finish
-	STAGE_OUTPUT=$(METAL_ECO_RESULTS)/5_route.odb $(STAGE) metal_eco finish \
-	  "FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=5_5_metal_eco" \
-	  $(METAL_ECO_INPUTS)
-
-metal-finish: metal-eco
-	STAGE_OUTPUT=$(METAL_ECO_RESULTS)/6_final.gds $(STAGE) metal_finish metal_eco \
-	  "FLOW_VARIANT=$(METAL_ECO_VARIANT) do-finish do-gds" $(METAL_FINISH_INPUTS)
 
 # ----------------------------------------------------------------------------
 # Reports and checks

@@ -153,16 +153,16 @@ Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
 |---|---|
 | `make bench` | lock, design and bench checks of the sign-off tool |
 | `make function` | the same with coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages of release 1.0, each saving its database in `build/flow/results/.../base` and redone only when the content of its inputs changes |
-| `make metal-eco`, `metal-finish` | release 1.1: release 1.0's final database rewired in metal (`flow/metal_eco.tcl`) and finished, in `build/flow/results/.../release_1_1` |
-| `make floorplan-2.0`, `place-2.0`, `cts-2.0`, `grt-2.0`, `route-2.0`, `eco-2.0`, `finish-2.0` | release 2.0: release 1.0's synthesis placed and routed again in the flow variant `release_2_0` (`flow/config_2_0.mk`, `flow/release_2_0/`), in `build/flow/results/.../release_2_0`, with a stage chain of its own |
+| `make synth` | synthesis, in `build/flow/results/.../base`; each stage saves its database and is redone only when the content of its inputs changes |
+| `make floorplan-2.0`, `place-2.0`, `cts-2.0`, `grt-2.0`, `route-2.0`, `eco-2.0`, `finish-2.0` | release 2.0: the synthesized netlist placed and routed in the flow variant `release_2_0` (`flow/config_2_0.mk`, `flow/release_2_0/`), in `build/flow/results/.../release_2_0` |
+| `make floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | release 1.0's flow, without release 2.0's settings, on the current RTL; release 2.0 reads its settings, and it builds no release |
 | `make place-timing` | setup and hold in func, shift and bist on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make check-floorplan-fault` | the same check on a flipped macro and a wrong layer, which must fail |
 | `make layout-image` | the picture above, from the routed database |
 | `make state-fill` | bench runs with random memories after BIST and at the video reset (`scripts/state_fill.sh`) |
-| `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`; for release 1.1 also the shift clock tree on release 1.0, which must fail, and the GDS of both releases compared layer by layer, with a moved cell that must fail; for release 2.0 also the port buffers, the spares and the clock estimate, each with its fault |
+| `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`, the port buffers, the spares and the clock estimate each with its fault |
 | `make port-buffers`, `port-buffers-fault` | one fixed buffer within 50 um of every signal pin of release 2.0, at the floorplan's cell and place (`scripts/port_buffer_check.tcl`), and the same check with one buffer moved 100 um and with one resized, which must both fail |
 | `make clock-estimate`, `clock-estimate-old` | the clock tree stage's estimate of `clk_video` against the routed tree, within 0.1 ns at the slow corner (`scripts/clock_estimate.sh`), and the same with release 1.x's clock wire values, which must fail |
 | `make clock-net-lengths` | each clock net's Steiner against routed length on the release's final database (`scripts/clock_net_lengths.tcl`), for tracing the clock estimate |
@@ -192,10 +192,16 @@ an input, although the kit's views mark it as a clock pin. The fault cases
 leave `spare_00_01_nand2_1/A` open and remove the group whose cells would
 then lie farthest from any other group.
 
-Every target after the flow stages takes release 2.0 unless `RELEASE=1.1` or
-`RELEASE=1.0` is given. Release 2.0 is signed off with
-`signoff/topi_ovl_2_0.toml`, release 1.1 with `signoff/topi_ovl_1_1.toml`
-and release 1.0 with `signoff/topi_ovl.toml`. Generated records
+Every target takes release 2.0, which is signed off with
+`signoff/topi_ovl_2_0.toml`. Releases 1.0 and 1.1 were built from the RTL
+before the input change and are built and signed off at commit 3e51e73
+(`make signoff RELEASE=1.0` and `RELEASE=1.1` there). Their scripts stay in
+the tree, outside the build and CI: release 1.1's metal ECO
+(`flow/metal_eco.tcl`, `flow/metal_eco_opens.tcl`,
+`flow/metal_eco_timing.tcl`, `flow/stages/metal_eco.mk`), its GDS comparison
+(`scripts/gds_compare.py`, `tests/cases/gds_moved_cell.py`) and both
+sign-off configurations (`signoff/topi_ovl.toml`,
+`signoff/topi_ovl_1_1.toml`). Generated records
 stay in `build/`: the layout picture (`make layout-image`) and, after a run
 with `SIGNOFF_FLAGS=--record`, `runs/signoff.csv` are committed by hand. The
 command refuses `--record` together with `--release`, so the record is
