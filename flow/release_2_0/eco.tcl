@@ -67,9 +67,12 @@ for {set round 1} {1} {incr round} {
   }
 
   set before [cell_state $block]
+  # Without removing buffers: when a removal changes a routed net's pins,
+  # repair_timing stops with RSZ-0074, because it times that net on the
+  # incremental global route, which still holds the old pins
   global_route -start_incremental -allow_congestion
   repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -repair_tns 100 -verbose
+    -repair_tns 100 -verbose -sequence "sizeup,swap,buffer,clone,split"
   place_and_unroute $block $before
   route_changed
 
