@@ -18,20 +18,30 @@ west pins, and the clock entry at the south-east corner.
 
 ## Status
 
-Release 2.0 is built and checked, and it is not signed off, because of one
-fault of the sign-off command. Run 22s ran `make signoff` in a fresh clone
-of commit 840af38 with an empty build folder. It built the level in 76
-minutes on 8 threads, and the command ended with `SIGNOFF OPEN topi_ovl: 29
-passed; open: parasitics`. Every own check passed, and the hand-off views
-were written with a manifest that names 840af38 with a clean tree. The one
-open item is the parasitics check's extraction, whose wire ordering splits
-the routed tie net of spare group 51 in two, although the wire is joined
-and the same command's routing check and LVS pass on it
-(`runs/release-2.0.rst`, section 8.1). It stands in `signoff/pending` as a
-fault of the command (`tool:`), with the spare check's ties standing in.
-With it open the release bars, which allow nothing open, fail. Setup is
-+0.371 ns and hold +0.083 ns in every mode and corner, above release 1.1's
-+0.265 and +0.068 ns. Release 1.1 (run 19) remains the signed-off release.
+Release 2.0 is being laid out again from a changed RTL, and it is not
+signed off. The RTL of commit 611434e takes the first beats of a frame on
+all three inputs in one cycle and stops each input at its frame's counted
+last beat, so a video reset can no longer leave the inputs a frame apart. It
+takes a background beat only when the next cycle's step consumes it, so
+every background beat but the first of a frame leaves 8 cycles after its
+handshake, also while the sources stall, and it holds the BIST result's
+aborted and fail bits through a video reset (`runs/input-rules.rst`,
+design review C13). On this RTL the lock, design, bench, coverage and
+mutant checks pass (run 23f). Its layout (run 23) was built through
+detailed routing at commit 611434e and stopped in the ECO's first round
+(RSZ-0074); the ECO was started again at commit 353c444 and had not ended
+when this commit was made, so no sign-off of the new layout exists yet.
+
+Except where a row names run 23f, the figures below are those of run 22s,
+the previous build of release 2.0 from the RTL of commit f3e4051
+(`make signoff` in a fresh clone of commit 840af38): `SIGNOFF OPEN
+topi_ovl: 29 passed; open: parasitics`, every own check passing. Its open
+item is the parasitics check's extraction, whose wire ordering splits the
+routed tie net of spare group 51 in two (`runs/release-2.0.rst`, section
+8.1), listed in `signoff/pending` as a fault of the command (`tool:`).
+Release 1.1 (run 19) remains the signed-off release; it keeps the RTL of
+commit f3e4051 and misses the latency goal that the limits now hold (first
+background beats 37 cycles), as `signoff/pending` lists.
 
 Release 2.0 (`runs/release-2.0.rst`) places and routes the netlist of
 release 1.0 again with what a metal-only revision could not change. It
@@ -85,7 +95,7 @@ their commits in `runs/runs.rst`.
 |---|---|---|---|
 | Logic cells (synthesis) | about 33,000 | 34,588 at SEARCH_SHIFTS 27 (run 1: 33,240) | run 22s, sign-off size |
 | Frame time, 1080p projection | 1,100,000 cycles | 1,037,289 (61,469 cycles for 1920x64) | run 22s, sign-off bench workload |
-| Background to output latency | 16 cycles | 8 cycles, fixed | run 22s, sign-off bench workload and backpressure |
+| Background to output latency, every beat of every bench run | 16 cycles | 8 cycles for every beat but the first of a frame, 15 for the first; worst 15 (`bench_max_latency_cycles`) | run 23f, sign-off bench, RTL 611434e |
 | Utilization after scan swap | 54% | 54.3% | run 22s, `make check-floorplan` |
 | Scan chains | 8, lengths within one | 8 of 812 flops, no spare in a chain | run 22s, `make check-floorplan` |
 | Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 22s, sign-off frozen and `make lef-compare` |
@@ -121,6 +131,11 @@ their commits in `runs/runs.rst`.
 | Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner, manifest of commit 840af38 with a clean tree | run 22s, `make handoff` |
 
 Runs are listed in `runs/runs.rst` with a record of each.
+
+The first background beat of a frame leaves after 15 cycles only when the
+fetch block offers source beats 1 to 6 without a gap after the frame's first
+beats; each idle cycle there adds one, and two put it over 16 (design review
+L5). The bench keeps the sources gap-free over each frame's lead.
 
 Weaknesses of release 2.0, listed in `runs/release-2.0.rst`: it is not
 signed off while the command's extraction splits `spare_51_low`; fanout
