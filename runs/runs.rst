@@ -65,8 +65,8 @@ standard-cell area, macros aside.
    22b   propagated   extracted   b646af4, 3e51e73, 1.1       sign-off       +0.265     0          +0.068  --        0      897,188     release-2.0.rst
    22c   propagated   extracted   b646af4, 3e51e73, 1.0       sign-off       +0.254     0          +0.056  0         0      897,188     release-2.0.rst
    23a   propagated   estimated   d7062a7                     clock tree     --         --         --      --        --     --          input-rules.rst
-   23b   propagated   estimated   1804d5a                     global route   +0.121     --         +0.051  --       --     --          input-rules.rst
-   23    propagated   extracted   611434e                     ECO, round 1   -0.404     -0.4       +0.039  --       0      --          input-rules.rst
+   23b   propagated   estimated   1804d5a                     global route   +0.121     --         +0.051  --        --     --          input-rules.rst
+   23    propagated   extracted   611434e                     ECO, round 1   -0.404     -0.4       +0.039  --        0      --          input-rules.rst
    23f   --           --          611434e                     mutants        --         --         --      --        --     --          input-rules.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
