@@ -14,8 +14,10 @@ and registers are given in the Topi-OVL Specification and the Topi-OVL Interface
 
 The block is one flat hard macro in IHP SG13G2 of 2,676.48 by 1,682.10 um. It uses Metal1 to
 Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0 of run 22s, built and checked
-from a clean checkout of commit 840af38 with an empty build folder (section 10). The RTL is that of
-commit f3e4051, as in releases 1.0 and 1.1.
+from a clean checkout of commit 840af38 with an empty build folder (section 10), from the RTL of
+commit f3e4051 as in releases 1.0 and 1.1. Release 2.0 is being laid out again from the RTL of commit
+611434e, whose input rules (Topi-OVL Interface, section 3) differ at the ports. No view of that
+layout has been written yet, so the figures of these notes are those of run 22s.
 
 Release 2.0 is the same netlist placed and routed again. Its pins, their shapes, layers and order
 and its outline are those of release 1.1, and the sign-off command's frozen check holds them to

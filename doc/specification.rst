@@ -37,7 +37,10 @@ The RTL was first frozen at commit af53439. Sign-off runs 11 and 12 and the revi
 that followed them called for changes C6 to C9 of the design review, and the RTL is frozen again
 at commit f3e4051, which holds them and the fix of review finding F4. Changes after it go to the
 flow, to the ECO stage on the routed database or, where a change of function is asked for, to a
-patch that the ECO applies to a copy, so that the frozen RTL still rebuilds its database. The outline fixed at freeze is 2,676.48
+patch that the ECO applies to a copy, so that the frozen RTL still rebuilds its database. Change C13
+of the design review, the input rules of section 8.1 and the BIST result, changed the RTL once more
+at commit 611434e, from which release 2.0 is laid out again. Releases 1.0 and 1.1 keep the RTL of
+commit f3e4051. The outline fixed at freeze is 2,676.48
 by 1,682.10 um (4.502 mm\ :sup:`2`), with the core from (10.08, 11.34) to (2,666.40, 1,670.76) um.
 
 2 Architecture
@@ -1421,5 +1424,6 @@ the design.
 15.4 Status
 -----------
 
-The RTL is frozen at commit f3e4051 (section 1). The runs and their figures are kept in the
+The RTL of release 2.0 is that of commit 611434e, and releases 1.0 and 1.1 keep that of commit
+f3e4051 (section 1). The runs and their figures are kept in the
 project's runs table, and the README gives the targets against the latest measured results.
