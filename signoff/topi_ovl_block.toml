@@ -101,7 +101,7 @@ reason = "the snapshot is held from the acknowledge until the ring side has take
 scheme = "qualified"
 from   = ["u_mbist.result_aborted", "u_mbist.result_fail"]
 to     = ["u_tap.data_shift"]
-reason = "the result bits have no reset and change only when a start request is taken, which clears done in the same cycle; the TAP then masks them as busy, or, after a TAP reset withdrew the request, selects MBIST_STATUS again only after more tck edges than done takes to fall, so they stand still whenever the synchronized done qualifies them, a video reset included"
+reason = "the result bits have no reset and change only in the cycle in which a start request is taken, which clears done in IDLE and sets it at an abort (a start still high when a video reset ends); while the request is high the TAP masks the bits as busy, and its synchronized done rises only two tck edges after they have settled, and after a TAP reset withdrew the request it selects MBIST_STATUS again only after more tck edges than done takes to fall, so the bits stand still whenever the synchronized done qualifies them, a video reset included"
 
 # Resets
 [[crossing]]
