@@ -1127,7 +1127,9 @@ the worst setup is below 0.28 ns or the worst hold below 0.083 ns it repeats the
 reroute, at most twice (``flow/release_2_0/eco.tcl``). The floors keep 15 ps over the aims for what
 still differs between the ECO's view and sign-off's (two corners in one session, the flow's
 constraints against the mode constraints). When the rounds run out, the database of the best
-round is kept.
+round is kept. A round sizes, swaps, inserts, clones and splits but removes no buffer, because a
+removal changes the pins of a routed net that the incremental global route still holds with its
+old pins, and the repair then stops (RSZ-0074).
 
 14 Power and IR Drop
 ====================
