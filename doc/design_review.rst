@@ -491,9 +491,9 @@ The review of change C13 gave the findings in Table 9.
          are unknown at power-up.
 
    L5    The first background beat of a frame leaves   Serious   No fix in the block: the first beats are  Bench sources keep each frame's lead
-         after more than 16 cycles when a source gap             taken together to keep the inputs on one  free of gaps. Listed as a weakness
-         falls in the frame's lead (17 and 18 for                frame. The integration notes require the  in the README.
-         gaps of 2 and 3).                                       fetch block to start each frame without
+         after more than 16 cycles when three or more            taken together to keep the inputs on one  free of gaps. Listed as a weakness
+         idle source cycles fall in the frame's lead             frame. The integration notes require the  in the README.
+         (15, 16, 17 and 18 for gaps of 1 to 4).                 fetch block to start each frame without   Probe 24p gives the figures.
                                                                  a gap.
 
    L6    A video reset asserted within the reset       Minor     Stated as a limitation. The integration   None

@@ -116,9 +116,9 @@ The three stream inputs take the first beats of a frame in one cycle, and the ba
 takes a beat only when the step of the next cycle consumes it (Topi-OVL Interface, section 3). Every
 background beat but the first of a frame therefore leaves 8 cycles after its handshake while
 ``m_out_tready`` is high, whatever the sources do. The first one leaves after 15 cycles when the
-fetch block offers beats 1 to 6 of both sources in the cycles after the first beats are taken, and
-each idle cycle there adds one. Two idle cycles put it over the 16-cycle limit, so the fetch block
-must start every frame without a gap. ``m_out_tready`` and the stream ``tvalid`` inputs reach the
+fetch block offers beats 1 to 6 of both sources in the cycles after the first beats are taken. The
+first idle cycle there costs nothing and each further one adds a cycle, so three idle cycles put it
+over the 16-cycle limit. The fetch block must therefore start every frame without a gap. ``m_out_tready`` and the stream ``tvalid`` inputs reach the
 inputs' ``tready`` registers within the cycle, under the budgets of Table 2.
 
 2.2 Electrical assumptions

@@ -36,6 +36,25 @@ cycles. On the RTL of commit 611434e, run 23f (``make function``):
 The frame of 1920x64 takes 61,470 cycles, one more than before, for the
 start handshake.
 
+Probe 24p timed the first background beat against idle source cycles in
+a frame's lead, on the RTL of commit 611434e. It ran a copy of the bench,
+not kept, whose sources hold ``tvalid`` low for g cycles before source
+beat j of one frame (64x16 frames, the inputs valid in all other cycles
+of the run, ``m_out_tready`` high). Every other background beat left after 8 cycles in
+every case.
+
+.. table:: Table 1. First background beat against idle source cycles, probe 24p
+
+   ==============================  ====  ====  ====  ====  ====
+   Gap before source beat          g=0   g=1   g=2   g=3   g=4
+   ==============================  ====  ====  ====  ====  ====
+   1 to 6, both sources or one     15    15    16    17    18
+   7 to 10, both sources or one    15    15    15    15    15
+   ==============================  ====  ====  ====  ====  ====
+
+The two-beat source buffers absorb the first idle cycle, since step L
+follows one cycle after beat L arrives when there is no gap.
+
 3 Layout runs
 -------------
 

@@ -68,6 +68,7 @@ standard-cell area, macros aside.
    23b   propagated   estimated   1804d5a                     global route   +0.121     --         +0.051  --        --     --          input-rules.rst
    23    propagated   extracted   611434e                     ECO, round 1   -0.404     -0.4       +0.039  --        0      --          input-rules.rst
    23f   --           --          611434e                     mutants        --         --         --      --        --     --          input-rules.rst
+   24p   --           --          611434e                     bench probe    --         --         --      --        --     --          input-rules.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Slacks of runs 6 to 10 and 16 to 16d and 16f are the flow's own after

@@ -81,9 +81,9 @@ is still built by `make metal-finish` and signed off by `make signoff
 RELEASE=1.1`, and release 1.0 (`runs/release-1.0.rst`) by `make finish` and
 `make signoff RELEASE=1.0`. Neither depends on a file of release 2.0, and
 at commit 3e51e73 both kept every stage of a build made at 4af6f3f and
-were signed off again (runs 22b and 22c, `runs/runs.rst`). The RTL is frozen at commit f3e4051
-(specification, section 1). The design review holds the changes C1 to C12
-and their findings. The die is 2,676.48 by 1,682.10 um (4.502 mm2), with a
+were signed off again (runs 22b and 22c, `runs/runs.rst`). Releases 1.0
+and 1.1 keep the RTL of commit f3e4051. The design review holds the changes
+C1 to C13 and their findings. The die is 2,676.48 by 1,682.10 um (4.502 mm2), with a
 core of 2,656.32 by 1,659.42 um from (10.08, 11.34).
 
 The following table gives the targets and the measured results of release
@@ -132,10 +132,11 @@ their commits in `runs/runs.rst`.
 
 Runs are listed in `runs/runs.rst` with a record of each.
 
-The first background beat of a frame leaves after 15 cycles only when the
+The first background beat of a frame leaves after 15 cycles when the
 fetch block offers source beats 1 to 6 without a gap after the frame's first
-beats; each idle cycle there adds one, and two put it over 16 (design review
-L5). The bench keeps the sources gap-free over each frame's lead.
+beats. The first idle cycle there costs nothing and each further one adds a
+cycle, so three idle cycles put it over 16 (design review L5). The bench
+keeps the sources gap-free over each frame's lead.
 
 Weaknesses of release 2.0, listed in `runs/release-2.0.rst`: it is not
 signed off while the command's extraction splits `spare_51_low`; fanout
