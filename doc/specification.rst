@@ -1131,6 +1131,12 @@ round is kept. A round sizes, swaps, inserts, clones and splits but removes no b
 removal changes the pins of a routed net that the incremental global route still holds with its
 old pins, and the repair then stops (RSZ-0074).
 
+The ECO's repairs time the nets they change on placement estimates, and a long routed net can
+still exceed its slew limit after the last round. A last stage therefore extracts the final
+routes at both corners and puts one ``sg13g2_buf_8`` halfway between the driver and the loads of
+every net with a pin over its limit, and routes only those nets again
+(``flow/release_2_0/eco_slew.tcl``).
+
 14 Power and IR Drop
 ====================
 

@@ -127,7 +127,7 @@ RELEASE_2_0_INPUTS  = flow/config.mk flow/config_2_0.mk flow/stages/synth.mk flo
                       flow/release_2_0/floorplan.mk flow/release_2_0/place.mk flow/release_2_0/cts.mk \
                       flow/release_2_0/route.mk
 
-.PHONY: floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 eco-2.0 finish-2.0
+.PHONY: floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 eco-2.0 slew-2.0 finish-2.0
 
 floorplan-2.0: synth
 	mkdir -p $(RELEASE_2_0_RESULTS)
@@ -163,6 +163,18 @@ eco-2.0: route-2.0
 	  $(RELEASE_2_0_INPUTS) $(ECO_INPUTS) flow/release_2_0/eco.mk flow/release_2_0/eco.tcl \
 	  flow/release_2_0/port_buffers_fixed.tcl
 
-finish-2.0: eco-2.0
-	STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/6_final.gds $(STAGE) finish_2_0 eco_2_0 \
+# Buffers on the nets that the ECO's final routes leave over their slew
+# limit. The stage starts from a copy of the ECO's result, taken again
+# whenever the ECO has run again, because it rewrites 5_route.odb.
+slew-2.0: eco-2.0
+	cmp -s $(FLOW_BUILD)/stamps/eco_2_0.sha $(RELEASE_2_0_RESULTS)/5_4_eco.sha || \
+	  { cp $(RELEASE_2_0_RESULTS)/5_route.odb $(RELEASE_2_0_RESULTS)/5_4_eco.odb && \
+	    cp $(FLOW_BUILD)/stamps/eco_2_0.sha $(RELEASE_2_0_RESULTS)/5_4_eco.sha; }
+	STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/5_route.odb $(STAGE) slew_2_0 eco_2_0 \
+	  "$(RELEASE_2_0_ORFS) run RUN_SCRIPT=$(abspath flow/release_2_0/eco_slew.tcl) RUN_LOG_NAME_STEM=5_5_slew" \
+	  $(RELEASE_2_0_INPUTS) flow/stages/eco.mk flow/eco_extract.tcl flow/release_2_0/eco_slew.tcl \
+	  flow/release_2_0/port_buffers_fixed.tcl
+
+finish-2.0: slew-2.0
+	STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/6_final.gds $(STAGE) finish_2_0 slew_2_0 \
 	  "$(RELEASE_2_0_ORFS) do-finish do-gds" $(RELEASE_2_0_INPUTS) $(FINISH_INPUTS)

@@ -17,7 +17,7 @@ stamps=$build/stamps
 # Release 2.0's stages form a chain of their own, so a change in one release
 # never drops the other's stamps
 if [[ $stage == *_2_0 ]]; then
-  order=(floorplan_2_0 place_2_0 cts_2_0 grt_2_0 route_2_0 eco_2_0 finish_2_0)
+  order=(floorplan_2_0 place_2_0 cts_2_0 grt_2_0 route_2_0 eco_2_0 slew_2_0 finish_2_0)
 else
   order=(synth floorplan place cts grt route eco finish metal_eco metal_finish)
 fi

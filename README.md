@@ -170,7 +170,7 @@ Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
 | `make bench` | lock, design and bench checks of the sign-off tool |
 | `make function` | the same with coverage and mutants |
 | `make synth` | synthesis, in `build/flow/results/.../base`; each stage saves its database and is redone only when the content of its inputs changes |
-| `make floorplan-2.0`, `place-2.0`, `cts-2.0`, `grt-2.0`, `route-2.0`, `eco-2.0`, `finish-2.0` | release 2.0: the synthesized netlist placed and routed in the flow variant `release_2_0` (`flow/config_2_0.mk`, `flow/release_2_0/`), in `build/flow/results/.../release_2_0` |
+| `make floorplan-2.0`, `place-2.0`, `cts-2.0`, `grt-2.0`, `route-2.0`, `eco-2.0`, `slew-2.0`, `finish-2.0` | release 2.0: the synthesized netlist placed and routed in the flow variant `release_2_0` (`flow/config_2_0.mk`, `flow/release_2_0/`), in `build/flow/results/.../release_2_0` |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | release 1.0's flow, without release 2.0's settings, on the current RTL; release 2.0 reads its settings, and it builds no release |
 | `make place-timing` | setup and hold in func, shift and bist on the placed database |
 | `make early` | `signoff run --early` on the placed database |
