@@ -68,8 +68,17 @@ else
 
   # Only cell pins are traced. The wires inside each model would double the
   # trace and slow the run for nothing.
+  # The flop models act on reset edges alone. A reset synchronizer that
+  # starts low gives none, and flops behind a clock gate that stays closed in
+  # reset then kept their random start (run 24: an input's frame_open at 1,
+  # so the frame never started). Every flop model also acts on a power-on
+  # edge at 0.5 ns, as the sign-off command's models do.
   awk '
-    /^module /                { print; print "/*verilator tracing_on*/"; delete ports; inside = 0; next }
+    /^module /                { print; print "/*verilator tracing_on*/"; delete ports; inside = 0; powered = 0; next }
+    /always @\(posedge CLK, / {
+      if (!powered) { print "  reg power_on = 1\x27b0;"; print "  initial #0.5 power_on = 1\x27b1;"; powered = 1 }
+      sub(/always @\(posedge CLK, /, "always @(posedge power_on, posedge CLK, ")
+    }
     /^ *(input|output) /      { name = $2; sub(/;/, "", name); ports[name] = 1 }
     /^ *(wire|reg) / && !inside {
       name = $NF; sub(/;/, "", name)
