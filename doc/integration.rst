@@ -13,13 +13,12 @@ own IEEE 1149.1 test access port, eight scan chains and a memory BIST engine. Th
 and registers are given in the Topi-OVL Specification and the Topi-OVL Interface.
 
 The block is one flat hard macro in IHP SG13G2 of 2,676.48 by 1,682.10 um. It uses Metal1 to
-Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0 of run 22s, built and checked
-from a clean checkout of commit 840af38 with an empty build folder (section 10), from the RTL of
-commit f3e4051 as in releases 1.0 and 1.1. Release 2.0 is being laid out again from the RTL of commit
-611434e, whose input rules (Topi-OVL Interface, section 3) differ at the ports. No view of that
-layout has been written yet, so the figures of these notes are those of run 22s.
+Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0 of run 24s, laid out from
+the RTL of commit 611434e in a clean checkout with an empty build folder and checked with
+``make signoff`` (section 10). Its input rules (Topi-OVL Interface, section 3)
+differ at the ports from those of releases 1.0 and 1.1, which keep the RTL of commit f3e4051.
 
-Release 2.0 is the same netlist placed and routed again. Its pins, their shapes, layers and order
+Release 2.0 is placed and routed again from its own netlist. Its pins, their shapes, layers and order
 and its outline are those of release 1.1, and the sign-off command's frozen check holds them to
 release 1.1's pin view, so the block drops into the same place in the chip. What changes for the
 chip is listed in section 1.1. Releases 1.0 and 1.1 remain described in their records
@@ -37,39 +36,38 @@ in its timing alone:
 
 Table 1 compares the Liberty views of the two releases, as ``scripts/liberty_arcs.py`` lists
 them, grouped by interface. Each figure is the range over the group's ports of the worst value of
-each table (rise and fall), and the difference is that of release 2.0 less release 1.1, port by
-port. Release 1.1's views are those of run 22b and release 2.0's those of run 22s.
+each table (rise and fall). Release 1.1's views are those of run 22b and release 2.0's those of run
+24s.
 
 .. table:: Table 1. Liberty arcs, release 2.0 against release 1.1, slow corner (ns)
 
-   =======================  ===============  ================  ================  =================
-   Ports                    Arc              Release 1.1       Release 2.0       Difference
-   =======================  ===============  ================  ================  =================
-   clk_video                earliest tree    1.903 to 1.907    1.955 to 1.962    +0.048 to +0.060
-   clk_video                latest tree      2.202 to 2.257    2.307 to 2.344    +0.087 to +0.105
-   clk_ring                 earliest tree    0.788 to 0.811    0.819 to 0.864    +0.031 to +0.053
-   tck                      latest tree      0.965 to 1.073    0.793 to 0.854    -0.220 to -0.172
-   Fetch inputs (126)       setup            -1.089 to -0.658  -1.141 to -0.767  -0.444 to +0.163
-   Fetch inputs             hold             1.041 to 1.332    1.134 to 1.583    -0.049 to +0.499
-   Background inputs (63)   setup            -1.040 to -0.570  -1.141 to -0.771  -0.571 to +0.199
-   m_out_tready             setup            0.567 to 0.605    0.248 to 0.314    -0.357 to -0.253
-   Stream outputs (63)      clock-to-output  3.812 to 4.756    3.896 to 5.027    -0.437 to +0.612
-   Ready outputs (3)        clock-to-output  3.755 to 4.163    3.838 to 4.257    +0.016 to +0.229
-   Ring inputs (17)         setup            0.706 to 1.570    -0.037 to 1.390   -1.088 to -0.056
-   Ring outputs (17)        clock-to-output  2.943 to 3.451    2.576 to 3.514    -0.475 to +0.239
-   scan_out (8)             clock-to-output  3.980 to 5.394    4.313 to 5.073    -0.811 to +0.578
-   TAP inputs (2)           setup            0.497 to 0.706    0.384 to 0.734    -0.179 to +0.107
-   =======================  ===============  ================  ================  =================
+   =======================  ===============  ================  =================
+   Ports                    Arc              Release 1.1       Release 2.0
+   =======================  ===============  ================  =================
+   clk_video                earliest tree    1.903 to 1.907    1.917 to 1.930
+   clk_video                latest tree      2.202 to 2.257    2.286 to 2.325
+   clk_ring                 earliest tree    0.788 to 0.811    0.812 to 0.859
+   tck                      latest tree      0.965 to 1.073    1.161 to 1.229
+   Fetch inputs (126)       setup            -1.089 to -0.658  -1.142 to +0.712
+   Fetch inputs             hold             1.041 to 1.332    0.886 to 1.650
+   Background inputs (63)   setup            -1.040 to -0.570  -1.498 to +1.376
+   m_out_tready             setup            0.567 to 0.605    0.263 to 0.339
+   Stream outputs (63)      clock-to-output  3.812 to 4.756    3.908 to 5.374
+   Ready outputs (3)        clock-to-output  3.755 to 4.163    4.378 to 4.850
+   Ring inputs (17)         setup            0.706 to 1.570    0.241 to 1.030
+   Ring outputs (17)        clock-to-output  2.943 to 3.451    2.723 to 3.473
+   scan_out (8)             clock-to-output  3.980 to 5.394    4.332 to 5.265
+   TAP inputs (2)           setup            0.497 to 0.706    0.088 to 1.541
+   =======================  ===============  ================  =================
 
 The ``clk_video`` tree of release 2.0 starts behind the port buffer, and its latest sink arrives
-about 0.1 ns later than in release 1.1 at the slow corner (0.05 ns at the fast corner), against
-0.24 ns in the first build of release 2.0 (run 21). The motion interpolator, which shares the tree,
-must be balanced against release 2.0's figures. The per-port differences follow from the new
-placement of each port's logic behind its fixed buffer. At the fast corner ``m_out_tready`` has a
-setup of -0.048 to -0.042 ns against +0.063 ns in release 1.1, and the fetch inputs need up to
-0.20 ns more hold. Every budget of the specification is still met in every mode at every corner
-inside the block (section 10). The full listings at each corner are made by running the script on
-the two releases' views.
+about 0.07 ns later than in release 1.1 at the slow corner. The motion interpolator, which shares
+the tree, must be balanced against release 2.0's figures. The stream ``tvalid`` inputs now reach
+the inputs' ``tready`` registers within the cycle (Topi-OVL Interface, section 3), so their setup
+is the largest of each stream group: up to +0.712 ns on the fetch inputs and +1.376 ns on the
+background input, inside the budgets of Table 2. Every budget of the specification is still met in
+every mode at every corner inside the block (section 10). The full listings at each corner are made
+by running the script on the views.
 
 Each table of measured figures names the release and the run that they come from. Figures that
 release 1.1 does not change are left with run 18 where the text says so.
@@ -190,24 +188,24 @@ check must fail, and it did. For shift, Table 4 also gives the range of the ring
    21      slow      2.171     2.427     0.513     2.133 to 2.387   release 2.0, first build, shift
    21      typical   1.442     1.656     0.387     1.389 to 1.559
    21      fast      1.035     1.220     0.308     0.988 to 1.106
-   22s     slow      2.160     2.300     0.382     --               release 2.0, func
-   22s     typical   1.436     1.555     0.281     --
-   22s     fast      1.031     1.131     0.215     --
-   22s     slow      2.164     2.385     0.468     2.112 to 2.385   release 2.0, shift
-   22s     typical   1.437     1.559     0.286     1.372 to 1.559
-   22s     fast      1.031     1.131     0.215     0.974 to 1.108
+   24s     slow      2.140     2.276     0.394     --               release 2.0, func
+   24s     typical   1.421     1.521     0.268     --
+   24s     fast      1.020     1.098     0.193     --
+   24s     slow      2.141     2.276     0.394     2.023 to 2.272   release 2.0, shift
+   24s     typical   1.421     1.521     0.268     1.319 to 1.478
+   24s     fast      1.019     1.098     0.193     0.938 to 1.046
    ======  ========  ========  ========  ========  ===============  ======================================
 
 Release 2.0 builds the same tree behind the ``clk_video`` port buffer, sizes the ring registers'
 shift feed on it (12 buffers) and places the six region buffers beyond an SRAM row in the row's
-gaps (Topi-OVL Specification, section 12.5). In func its latest sinks are the read registers of
-tile bank 0 (2.300 ns at the slow corner), its register mean is 2.160 ns and its skew 0.382 ns.
-In shift the ring registers arrive at 2.112 to 2.385 ns at the slow corner, the latest sinks of
-the mode, and the skew is 0.468 ns. The SRAM clock pins lead the register mean by 0.100 to
-0.243 ns at the slow corner, inside the planned 0.1 to 0.3 ns, with block bank 4 at the lower end.
-The first build of release 2.0 (run 21) had 0.513 ns of skew and two SRAMs outside that lead,
-because six trunk nets were routed round the ends of the SRAM rows. The rest of this section
-describes release 1.1.
+gaps (Topi-OVL Specification, section 12.5). In func its latest sinks are registers of
+``u_blend`` and ``u_vector_select`` (2.276 ns at the slow corner), its register mean is 2.140 ns
+and its skew 0.394 ns. In shift the ring registers arrive at 2.023 to 2.272 ns at the slow corner,
+within the range of the other sinks, and the skew of the mode stays 0.394 ns. The SRAM clock pins
+lead the register mean by 0.129 to 0.258 ns at the slow corner, inside the planned 0.1 to 0.3 ns,
+with block bank 5 at the lower end. The first build of release 2.0 (run 21) had 0.513 ns of skew
+and two SRAMs outside that lead, because six trunk nets were routed round the ends of the SRAM
+rows. The rest of this section describes release 1.1.
 
 In func the ring registers are clocked by ``clk_ring`` and are not sinks of the tree. Release 1.1
 changes the func tree only through the 117 wide-rule clock nets, and its latest arrival is 23 to
@@ -231,59 +229,55 @@ The block has one supply (VDD, 1.2 V) and one ground (VSS). The SRAM array suppl
 inside the block. Each rail is fed only at five TopMetal1 pads of 10 by 10 um at the die edge,
 three on the north edge and two on the south edge, each on the end of one of the block's TopMetal1
 straps. The chip connects its TopMetal2 grid to these pads, and nothing of the block is on
-TopMetal2. The pads and their currents in the virus run of release 2.0 (run 22s) are given in
+TopMetal2. The pads and their currents in the virus run of release 2.0 (run 24s) are given in
 Table 5.
 
-.. table:: Table 5. Supply taps, release 2.0 (run 22s), virus run at the typical corner
+.. table:: Table 5. Supply taps, release 2.0 (run 24s), virus run at the typical corner
 
    ====  ======  =========  =========  ==========  =====
    Rail  Edge    x (um)     y (um)     Current     Share
    ====  ======  =========  =========  ==========  =====
-   VDD   north      480.08   1,677.10    17.40 mA  28.5%
-   VDD   north    1,380.08   1,677.10    13.35 mA  21.9%
-   VDD   north    2,280.08   1,677.10     8.54 mA  14.0%
-   VDD   south      680.08       5.00     9.23 mA  15.1%
-   VDD   south    1,980.08       5.00    12.52 mA  20.5%
-   VSS   north      430.08   1,677.10    17.64 mA  28.9%
-   VSS   north    1,330.08   1,677.10    13.91 mA  22.8%
-   VSS   north    2,230.08   1,677.10     7.69 mA  12.6%
-   VSS   south      630.08       5.00    10.73 mA  17.6%
-   VSS   south    2,030.08       5.00    11.08 mA  18.1%
+   VDD   north      480.08   1,677.10    17.92 mA  29.1%
+   VDD   north    1,380.08   1,677.10    13.59 mA  22.1%
+   VDD   north    2,280.08   1,677.10     8.30 mA  13.5%
+   VDD   south      680.08       5.00     9.35 mA  15.2%
+   VDD   south    1,980.08       5.00    12.37 mA  20.1%
+   VSS   north      430.08   1,677.10    18.19 mA  29.6%
+   VSS   north    1,330.08   1,677.10    14.16 mA  23.0%
+   VSS   north    2,230.08   1,677.10     7.41 mA  12.0%
+   VSS   south      630.08       5.00    10.90 mA  17.7%
+   VSS   south    2,030.08       5.00    10.88 mA  17.7%
    ====  ======  =========  =========  ==========  =====
 
 The coordinates are the centres of the pads, with the origin at the lower-left corner of the die.
-The five currents of each rail add up to 61.04 mA (VDD) and 61.05 mA (VSS), the run's 73.24 mW
-over 1.2 V. Every tap current is within 0.5 mA of release 1.1's (run 19). The north-west tap
-carries the most, as it is nearest to the search array. At 1.25 times the virus power the
-north-west taps carry 21.8 mA (VDD) and 22.1 mA (VSS), and the chip's grid and its TopMetal2 vias
-must be sized for that.
+The five currents of each rail add up to 61.53 mA (VDD) and 61.54 mA (VSS), the run's 73.84 mW
+over 1.2 V. The north-west tap carries the most, as it is nearest to the search array and the
+fetch inputs. At 1.25 times the virus power the north-west taps carry 22.4 mA (VDD) and 22.7 mA
+(VSS), and the chip's grid and its TopMetal2 vias must be sized for that.
 
 The specification's limit for static IR drop is 24 mV on each rail at 1.25 times the virus power.
 It covers the block's grid from the TopMetal1 pads down, and the drop in the chip's grid adds to
-it. The drops of release 2.0 (run 22s) are given in Table 6. They are solved at each run's own
+it. The drops of release 2.0 (run 24s) are given in Table 6. They are solved at each run's own
 power with the pads held at the supply, and scaled by 1.25. The IR-map script draws the maps into
-``build/ir``, and the run records keep those of run 22s (``runs/ir``).
+``build/ir``, and ``runs/ir`` keeps those of run 24s.
 
-.. table:: Table 6. Static IR drop, release 2.0 (run 22s), typical corner
+.. table:: Table 6. Static IR drop, release 2.0 (run 24s), typical corner
 
    ========  ====  =========  ========  ============  ===================
    Run       Rail  Power      Drop      Drop x1.25    Worst point (um)
    ========  ====  =========  ========  ============  ===================
-   virus     VDD   73.244 mW  10.90 mV  13.63 mV      (14.4, 544.3)
-   virus     VSS   73.244 mW  9.30 mV   11.63 mV      (674.6, 850.8)
-   workload  VDD   55.768 mW  8.49 mV   10.62 mV      (2,654.4, 15.1)
-   workload  VSS   55.768 mW  7.65 mV   9.56 mV       (674.6, 850.8)
-   BIST      VDD   55.627 mW  8.52 mV   10.65 mV      (2,654.4, 15.1)
-   BIST      VSS   55.627 mW  6.81 mV   8.52 mV       (674.6, 850.8)
+   virus     VDD   73.837 mW  15.10 mV  18.88 mV      (12.0, 869.9)
+   virus     VSS   73.837 mW  8.70 mV   10.88 mV      (678.7, 835.4)
+   workload  VDD   56.614 mW  10.86 mV  13.57 mV      (19.2, 869.4)
+   workload  VSS   56.614 mW  7.07 mV   8.83 mV       (678.7, 835.4)
+   BIST      VDD   47.902 mW  8.75 mV   10.94 mV      (12.0, 476.3)
+   BIST      VSS   47.902 mW  6.08 mV   7.60 mV       (1,775.5, 1,281.4)
    ========  ====  =========  ========  ============  ===================
 
-In the virus run the worst VDD point is at the west edge, among the fixed input port buffers of
-the fetch streams, which toggle with full-scale noise on every input and stand in a column beside
-their pins, about 800 um from the nearest tap. In the other two
-runs it is at the south-east corner, beside the clock port buffer and the first buffers of the
-trunk and of the ring clock's feed, which switch in every cycle of every run. The worst VSS point
-lies in the west of the band, among the search array's cells. Release 1.1 had 13.67 mV (VDD) and
-10.78 mV (VSS) at 1.25 times the virus power.
+In the virus and workload runs the worst VDD point is at the west edge, among the fixed input
+port buffers of the fetch streams (``port_buffer_s_next_tdata_18`` in the virus run), which toggle
+with every input beat and stand in a column beside their pins, about 800 um from the nearest tap.
+The worst VSS point lies in the west of the band, among the search array's cells.
 
 5 Resets
 ========
@@ -651,65 +645,65 @@ off under a name of its own (``topi_ovl``, ``topi_ovl_1_1`` and ``topi_ovl_1_0``
 has its own figures in the record. Release 1.1 stays signed off by run 19, and again at commit
 3e51e73 (run 22b).
 
-Release 2.0 was built and checked by run 22s, ``make signoff`` in a fresh clone of commit 840af38
-with an empty build folder. The command ended with SIGNOFF OPEN: 29 checks passed, and
-``parasitics`` is open on one item, the routed tie net ``spare_51_low`` of spare group 51, which
-the extraction's wire ordering leaves in two pieces, although the wire is joined, the same
-command's routing check finds no open on it and LVS passes. The item stands in
-``signoff/pending`` as a fault of the command, with the spare check's ties standing in. So the
-release is not signed off, and the release bars, which allow nothing open, fail on that item
-alone. The checks of run 22s are given in Table 14.
+Release 2.0 is checked by run 24s, ``make signoff SIGNOFF_FLAGS=--record`` on the database that a
+fresh clone of commit 91b761a built with an empty build folder, with the slew stage of commit
+669d1b1 and the power-ratio script of commit 307b1ae. When these notes were written, 26 checks of
+the command had passed and its DRC, goals, levels, faults and record checks had not ended, so the
+run gives no verdict. ``parasitics`` is open on
+one item, the routed tie net ``spare_51_low`` of spare group 51, which the extraction's wire
+ordering leaves in two pieces, although the wire is joined, the same command's routing check finds
+no open on it and LVS passes. The item stands in ``signoff/pending`` as a fault of the command,
+with the spare check's ties standing in. So the release is not signed off, and the release bars
+allow nothing open. The checks of run 24s are given in Table 14.
 
-.. table:: Table 14. Sign-off state, release 2.0 (run 22s)
+.. table:: Table 14. Sign-off state, release 2.0 (run 24s)
 
    ===================================  ========  ==========================================================
    Check                                State     Figure
    ===================================  ========  ==========================================================
-   Bench, gate-level runs, equivalence  pass      22 of 22 gate-level runs
+   Bench, gate-level runs, equivalence  pass      16 bench items, 22 of 22 gate-level runs, latency 15 cycles
    RTL next-state check                 pass
-   Coverage, mutants                    pass      99.8% of lines, 30 of 30 and 18 of 20 mutants (27 and 17
-                                                  by the design's bench alone, as counted at a release)
+   Coverage, mutants                    pass      30 of 30 and 18 of 20 mutants (27 and 17 by the design's
+                                                  bench alone, as counted at a release)
    Clock-domain crossings               pass
-   Setup and hold                       pass      +0.371 ns setup, +0.083 ns hold, every mode and corner
-   Static IR drop (sign-off)            pass      6.66 mV (0.56%) on VDD at 71.57 mW
+   Setup and hold                       pass      +0.338 ns setup, +0.075 ns hold, every mode and corner
+   Static IR drop (sign-off)            pass      7.42 mV (0.62%) on VDD
    Antennas                             pass      no net over a rule
-   DRC                                  pass      no marker of the kit's 862 rules (density not checked)
+   DRC                                  not run   the check had not ended
    Routing, LVS                         pass      no open, short or rule marker, and the layout matches the
                                                   netlist
    Parasitics                           open      every loaded net extracted but ``spare_51_low``, which the
                                                   extraction splits (tool row in ``signoff/pending``)
    Slew, capacitance, fanout            pass      no pin over its limit, every output behind a port buffer
-   Clock-pin slew, port skew            pass      67 ps clock-pin slew, port skew 0.127 ns in func and bist
-                                                  and 0.199 ns in shift
    Frozen against release 1.1           pass      ports, pins, pin order and outline unchanged
-   Figures against the record           pass      20 of 20 figures of run 22's record, within 2%
-   Clock insertion and skew             pass      2.300 / 0.382 ns in func, 2.385 / 0.468 ns in shift, slow
-   Virus to workload power ratio        pass      1.342 on the final netlist, at least 1.3
+   Figures against the record           not run   the check had not ended
+   Clock insertion and skew             pass      2.276 / 0.394 ns in func and in shift, slow corner
+   Virus to workload power ratio        pass      1.331 on the final netlist, at least 1.3
    Timing models against the timer      pass      every arc within 1 ps of the timer at the three corners
    ===================================  ========  ==========================================================
 
 The last three rows come from the project's own checks and the hand-off target. Against release
-1.1, setup rose from +0.265 ns to +0.371 ns and hold from +0.068 ns to +0.083 ns.
+1.1, setup rose from +0.265 ns to +0.338 ns and hold from +0.068 ns to +0.075 ns.
 
-The project's own checks on the final netlist and database of release 2.0 in run 22s are given in
+The project's own checks on the final netlist and database of release 2.0 in run 24s are given in
 Table 15. Every one passed.
 
-.. table:: Table 15. Own checks, release 2.0 (run 22s)
+.. table:: Table 15. Own checks, release 2.0 (run 24s)
 
    ==========================  ========  ========================================================================
    Check                       State     Figure
    ==========================  ========  ========================================================================
-   Scan shift and capture      pass      8 chains of 812 flops, no wrong bit in shift, capture or unload
+   Scan shift and capture      pass      8 chains of 812 to 813 flops, no wrong bit in shift, capture or unload
    BIST from the TAP           pass      a stuck bit and a bridge in each of the 11 memories, each reported alone
-   IR maps                     pass      13.63 mV at most at 1.25 times the power (virus, VDD)
-   Power ratio                 pass      1.342 on standard cells, virus run of 46,660 cycles
-   Clock tree                  pass      2.300 / 0.382 ns slow, 1.555 / 0.281 ns typical, 1.131 / 0.215 ns fast
-   Clock tree in shift         pass      2.385 / 0.468 ns slow, 1.559 / 0.286 ns typical, 1.131 / 0.215 ns fast
+   IR maps                     pass      18.88 mV at most at 1.25 times the power (virus, VDD)
+   Power ratio                 pass      1.331 on standard cells, virus run of 46,663 cycles
+   Clock tree                  pass      2.276 / 0.394 ns slow, 1.521 / 0.268 ns typical, 1.098 / 0.193 ns fast
+   Clock tree in shift         pass      2.276 / 0.394 ns slow, 1.521 / 0.268 ns typical, 1.098 / 0.193 ns fast
    Port buffers                pass      one buffer within 15.5 um of each pin, at the floorplan's cell and place
    Port buffers, two faults    pass      fails as required with one buffer moved 100 um and with one resized
-   Spare cells                 pass      368 in 69 groups, every cell within 196.5 um, ties and supplies whole
+   Spare cells                 pass      368 in 69 groups, every cell within 196.9 um, ties and supplies whole
    Spare cells, two faults     pass      fails as required with one input open and with one group removed
-   Clock estimate              pass      +0.047 ns latest and +0.055 ns earliest register against the routed tree
+   Clock estimate              pass      +0.018 ns latest and +0.064 ns earliest register against the routed tree
    Clock estimate, old values  pass      fails as required with release 1.x's clock wire values
    Reset to known outputs      pass      no control output unknown after reset
    Random memory state         pass      4 runs from random SRAM contents

@@ -75,14 +75,87 @@ Run 23 (commit 611434e) read +0.033 ns after the tree and +0.262 ns setup,
 reroute and -0.404 ns on the final routes, at clock gate enables behind the
 ``pipe_en`` fanout tree of ``sg13g2_buf_2``. Its first round stopped with
 RSZ-0074, because an unbuffer move had changed a routed net's pins. The
-same round without removals, on the same database, resized six cells and
-read +0.350 ns setup and +0.100 ns hold on its estimates. The ECO was
-started again at commit 353c444 and had not ended when this record was
-committed.
+rounds repair without removing buffers from commit 353c444 on.
 
-4 Not run
+Run 24 (fresh clone of commit 91b761a, empty build folder, 8 threads) gave
+the same figures up to the ECO: +0.033 ns after the tree, +0.262 ns and
++0.050 ns at global route, 0 violations after detailed routing. The ECO's
+first round read the same -0.404 ns on the final routes. Its repair sized
+five cells up and added ten hold buffers, and the second round ended above
+both floors:
+
+.. code-block:: text
+
+   ECO round 1: worst setup -0.404 ns, worst hold +0.039 ns on the final routes
+   ECO round 2: worst setup +0.336 ns, worst hold +0.095 ns on the final routes
+
+Its sign-off, stopped before DRC, failed the electrical check on two nets
+that the ECO had timed on placement estimates:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst _48498_/C1 2.674 ns (at most 2.507)
+   fail slew/func/fast_1p32V_m40C: 1 pins over; worst
+        u_block_state.gen_bank[6].u_sram.u_macro/A_DIN[42] 0.3914 ns (at most 0.38)
+
+An ``sg13g2_o21ai_1`` drove 290 um to its one load, and an
+``sg13g2_buf_16`` drove 1.1 mm to the SRAM pin. The repair_design call of
+the ECO had listed both, but on its estimates it left them as they were.
+A stage after the ECO now extracts the final routes at both corners and
+puts an ``sg13g2_buf_8`` halfway along every net over its limit (commit
+669d1b1, ``flow/release_2_0/eco_slew.tcl``). The same run's own checks
+failed twice. The power-ratio bench never started a frame, because the
+script's flop models took the asynchronous reset only on its edge: with
+the reset synchronizer's random start at 0 there was none, and
+``u_stream_in_prev.frame_open``, whose clock is gated off in reset, kept a
+random 1 and let that input take a frame's first beat alone. The models now
+also act on a power-on edge (commit 307b1ae). The sign-off command's own
+gate-level runs, whose models do the same, had passed. The scan-shift
+check's build ran past its 900 s limit on the loaded machine.
+
+4 Run 24s
 ---------
 
-No sign-off, own check, hand-off or CI run was made on a layout of the new
-RTL. The figures of release 2.0 in the README are still those of run 22s,
-except the bench's.
+Run 24s is ``make signoff SIGNOFF_FLAGS=--record`` in run 24's clone,
+started at commit 669d1b1 on run 24's database, which kept every stage up
+to the ECO (inputs unchanged) and ran the slew stage and the finish. Its
+checks ran the power-ratio script of commit 307b1ae, pulled before they
+started. The slew stage:
+
+.. code-block:: text
+
+   ECO slew: 2 nets over the slew limit: _12760_ net14079
+   ECO slew: 0 nets over the slew limit after the repair:
+   worst slack max 0.338
+   worst slack min 0.095
+
+The electrical check then passed 28 of 28 items, and the power-ratio check
+passed with a ratio of 1.331 (69.31 against 52.06 mW, virus 46,663 cycles).
+When this record was committed the command had passed 26 checks and left
+parasitics open on ``spare_51_low`` (the ``tool:`` row of the pending
+list). Its DRC, goals, levels, faults and record checks had not ended, and
+the run gives no verdict. Every own check passed, and the hand-off views
+matched the timer within 1 ps at the three corners.
+
+.. table:: Table 2. Release 2.0 before and after the input change
+
+   ===============================  ===================  ===================
+   Figure                           Run 22s (f3e4051)    Run 24s (611434e)
+   ===============================  ===================  ===================
+   First background beat (cycles)   37                   15
+   Setup, slow corner (ns)          +0.371               +0.338
+   Hold, fast corner (ns)           +0.083               +0.075
+   Clock skew, slow corner (ns)     0.382                0.394
+   IR drop x1.25, virus VDD (mV)    13.63                18.88
+   Virus / workload power           1.342                1.331
+   ===============================  ===================  ===================
+
+5 Not run
+---------
+
+Run 24s's DRC, goals, levels, faults and record checks did not end, so
+``runs/signoff.csv`` still holds run 22's figures, and ``make handoff``
+ran only as ``make handoff-views`` and ``make lef-compare``. The flow was
+not run a second time from an empty build folder at the final commit. Run 24f, a second fresh clone started at commit 91b761a to
+show that the build repeats, was stopped in its ECO to free the machine
+for run 24s.

@@ -69,6 +69,8 @@ standard-cell area, macros aside.
    23    propagated   extracted   611434e                     ECO, round 1   -0.404     -0.4       +0.039  --        0      --          input-rules.rst
    23f   --           --          611434e                     mutants        --         --         --      --        --     --          input-rules.rst
    24p   --           --          611434e                     bench probe    --         --         --      --        --     --          input-rules.rst
+   24    propagated   extracted   91b761a                     ECO            +0.336     0          +0.095  0         --     --          input-rules.rst
+   24s   propagated   extracted   669d1b1, run 24's ECO       sign-off       +0.338     0          +0.075  0         --     --          input-rules.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Slacks of runs 6 to 10 and 16 to 16d and 16f are the flow's own after

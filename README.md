@@ -11,40 +11,33 @@ SG13G2 at 115 MHz with OpenROAD-flow-scripts.
 
 ![Routed design](runs/topi_ovl_routed.png)
 
-The picture shows the routed block of release 2.0 (run 22s): the north and
+The picture shows the routed block of release 2.0 (run 24s): the north and
 south SRAM strips, each with its edge row facing a channel and its inner row
 facing the band, the logic band between them with the search array at the
 west pins, and the clock entry at the south-east corner.
 
 ## Status
 
-Release 2.0 is being laid out again from a changed RTL, and it is not
-signed off. The RTL of commit 611434e takes the first beats of a frame on
-all three inputs in one cycle and stops each input at its frame's counted
-last beat, so a video reset can no longer leave the inputs a frame apart. It
-takes a background beat only when the next cycle's step consumes it, so
-every background beat but the first of a frame leaves 8 cycles after its
-handshake, also while the sources stall, and it holds the BIST result's
-aborted and fail bits through a video reset (`runs/input-rules.rst`,
-design review C13). On this RTL the lock, design, bench, coverage and
-mutant checks pass (run 23f). Its layout (run 23) was built through
-detailed routing at commit 611434e and stopped in the ECO's first round
-(RSZ-0074); the ECO was started again at commit 353c444 and had not ended
-when this commit was made, so no sign-off of the new layout exists yet.
+Release 2.0 is laid out from the RTL of commit 611434e, whose inputs take
+the first beats of a frame on all three streams in one cycle and stop at the
+frame's counted last beat, take a background beat only when the next step
+consumes it, and keep the BIST result's aborted and fail bits through a
+video reset (design review C13, `runs/input-rules.rst`). Run 24s, `make
+signoff SIGNOFF_FLAGS=--record` on the database that a fresh clone of commit
+91b761a had built through the ECO, with the slew stage of commit 669d1b1 and
+the power-ratio script of commit 307b1ae, had passed 26 of the command's
+checks and left parasitics open when this commit was made. Its DRC, goals,
+levels, faults and record checks had not ended, so run 24s gives no verdict
+of the command. Every own check and the hand-off views passed. The open item
+is the parasitics check's extraction, which splits the routed tie net of
+spare group 51 in two and is listed in `signoff/pending` as a fault of the
+command (`tool:`). Release 2.0 is not signed off. Release 1.1 (run 19)
+remains the signed-off release. It keeps the RTL of commit f3e4051 and
+misses the latency goal that the limits now hold (first background beats 37
+cycles), as `signoff/pending` lists.
 
-Except where a row names run 23f, the figures below are those of run 22s,
-the previous build of release 2.0 from the RTL of commit f3e4051
-(`make signoff` in a fresh clone of commit 840af38): `SIGNOFF OPEN
-topi_ovl: 29 passed; open: parasitics`, every own check passing. Its open
-item is the parasitics check's extraction, whose wire ordering splits the
-routed tie net of spare group 51 in two (`runs/release-2.0.rst`, section
-8.1), listed in `signoff/pending` as a fault of the command (`tool:`).
-Release 1.1 (run 19) remains the signed-off release; it keeps the RTL of
-commit f3e4051 and misses the latency goal that the limits now hold (first
-background beats 37 cycles), as `signoff/pending` lists.
-
-Release 2.0 (`runs/release-2.0.rst`) places and routes the netlist of
-release 1.0 again with what a metal-only revision could not change. It
+Release 2.0 (`runs/release-2.0.rst`) is placed and routed anew, from the
+RTL of commit 611434e, with what a metal-only revision could not change. It
 keeps release 1.1's pins, their order and the outline, which sign-off holds
 to a committed view of release 1.1's pins (`signoff/topi_ovl_1_1_pins.def`,
 written by `scripts/pin_view.tcl`), and its hand-off LEF has release 1.1's
@@ -53,6 +46,7 @@ pins, shapes and size (`scripts/lef_compare.py`). What changed from release
 
 | Change | Reason |
 |---|---|
+| The RTL of commit 611434e (design review C13) | the inputs of release 1.1 could leave the three streams a frame apart after a video reset, held a frame's first background beat 37 cycles, and a video reset could clear the BIST result before the TAP read it |
 | 69 fixed groups of spare cells (368 cells, 4,757 um2), made at the floorplan | release 1.1 held no spare, so a change of function after tape-out needed every layer again |
 | One fixed buffer beside every signal pin, made at the floorplan and fixed again at its place after each repair | input buffers stood where placement left them, and the ECO added the `scan_out` buffers after scan stitching |
 | The ring mux's shift input taken off the video tree before it is built | release 1.1's `clock_branch_275` drove nothing |
@@ -61,6 +55,7 @@ pins, shapes and size (`scripts/lef_compare.py`). What changed from release
 | Clock-net estimates fitted again on release 1.1's extraction | the clock tree stage's estimate read the routed tree 0.535 ns late (run 19c) |
 | `sg13g2_buf_1` left out of repair, ECO included, and a 0.30 ns setup margin for repair after the tree | release 1.1's worst setup paths ran through `buf_1` fanout buffers driving 100 to 200 fF |
 | ECO margins of 0.30 ns setup and 0.10 ns hold, repeated on its own final routes | the routes of the ECO's last repair cost run 21's worst path 0.16 ns after its last extraction |
+| A slew stage after the ECO, one `sg13g2_buf_8` on each net over its limit on the final routes | the ECO times its new nets on placement estimates, and two nets stayed over their slew limit (run 24) |
 
 Spares for the next change in metal are listed in Table 2 of
 `runs/release-2.0.rst` by cell and kind. Every group starts with an
@@ -70,65 +65,64 @@ instance is named `spare_<group>_<position>_<cell>` and its group's tie nets
 within 200 um of a group's centre, but the nearest spare of one type can be
 up to about 550 um away (specification, section 12.7).
 
-The record that sign-off compares with was written on run 22, a build of
-the same flow from the clock tree stage on, by a run of its own, and
-committed as 840af38 before run 22s. Each release has its own rows in
-`runs/signoff.csv` under its own sign-off name (`topi_ovl`, `topi_ovl_1_1`,
+The record that sign-off compares with (`runs/signoff.csv`) still holds
+the figures of run 22, the previous layout of release 2.0, because run
+24s's sign-off, which was to renew it, had not ended. Each release has its
+own rows under its own sign-off name (`topi_ovl`, `topi_ovl_1_1`,
 `topi_ovl_1_0`).
 
 Release 1.1 (`runs/release-1.1.rst`), release 1.0 rewired in metal alone,
-is still built by `make metal-finish` and signed off by `make signoff
-RELEASE=1.1`, and release 1.0 (`runs/release-1.0.rst`) by `make finish` and
-`make signoff RELEASE=1.0`. Neither depends on a file of release 2.0, and
-at commit 3e51e73 both kept every stage of a build made at 4af6f3f and
-were signed off again (runs 22b and 22c, `runs/runs.rst`). Releases 1.0
-and 1.1 keep the RTL of commit f3e4051. The design review holds the changes
-C1 to C13 and their findings. The die is 2,676.48 by 1,682.10 um (4.502 mm2), with a
-core of 2,656.32 by 1,659.42 um from (10.08, 11.34).
+and release 1.0 (`runs/release-1.0.rst`) keep the RTL of commit f3e4051 and
+are built and signed off at commit 3e51e73 (`make signoff RELEASE=1.1` and
+`RELEASE=1.0` there), where both kept every stage of a build made at 4af6f3f
+and were signed off again (runs 22b and 22c, `runs/runs.rst`). The design
+review holds the changes C1 to C13 and their findings. The die is 2,676.48
+by 1,682.10 um (4.502 mm2), with a core of 2,656.32 by 1,659.42 um from
+(10.08, 11.34).
 
 The following table gives the targets and the measured results of release
-2.0, from run 22s (commit 840af38) and its sign-off command at its default
-corners and modes unless a script is named. Earlier runs are listed with
+2.0, from run 24s and its sign-off command at its default corners and modes
+unless a script or another run is named. Earlier runs are listed with
 their commits in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells (synthesis) | about 33,000 | 34,588 at SEARCH_SHIFTS 27 (run 1: 33,240) | run 22s, sign-off size |
-| Frame time, 1080p projection | 1,100,000 cycles | 1,037,289 (61,469 cycles for 1920x64) | run 22s, sign-off bench workload |
+| Logic cells (synthesis) | about 33,000 | inside the sign-off size bounds (2 of 2 items); 34,588 at SEARCH_SHIFTS 27 on the RTL of f3e4051 (run 22s) | run 24s, sign-off size |
+| Frame time, 1080p projection | 1,100,000 cycles | 1,037,306 (61,470 cycles for 1920x64) | run 24s, sign-off bench workload |
 | Background to output latency, every beat of every bench run | 16 cycles | 8 cycles for every beat but the first of a frame, 15 for the first; worst 15 (`bench_max_latency_cycles`) | run 23f, sign-off bench, RTL 611434e |
-| Utilization after scan swap | 54% | 54.3% | run 22s, `make check-floorplan` |
-| Scan chains | 8, lengths within one | 8 of 812 flops, no spare in a chain | run 22s, `make check-floorplan` |
-| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 22s, sign-off frozen and `make lef-compare` |
-| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.371 ns in func and bist (release 1.1: +0.265) | run 22s, sign-off |
-| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.083 ns in func and shift at the fast corner (release 1.1: +0.068) | run 22s, sign-off |
-| ECO's last view against sign-off, worst setup | aim 0.03 ns | +0.371 against +0.371 ns (run 21: +0.293 against +0.135) | run 22s, `5_4_eco.log` and sign-off |
-| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.300 / 0.382, typical 1.555 / 0.281, fast 1.131 / 0.215 ns (release 1.1: slow 2.212 / 0.344) | run 22s, `scripts/clock_tree.sh` |
-| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.385 / 0.468, typical 1.559 / 0.286, fast 1.131 / 0.215 ns | run 22s, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
-| Clock tree stage estimate against the routed tree | 0.1 ns | latest register +0.047 ns, earliest +0.055 ns at the slow corner (run 21: -0.129 and +0.067) | run 22s, `scripts/clock_estimate.sh` |
-| SRAM clock lead over the registers | 0.1 to 0.3 ns | 0.100 to 0.243 ns at the slow corner, block bank 4 at 0.100 ns | run 22s, `scripts/clock_tree.sh` |
-| Clock-pin slew, typical corner | 150 ps | 67.4 ps | run 22s, sign-off |
-| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.5 um; every input tied in its group, every output open | run 22s, `make spare-check` |
-| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 22s, `make port-buffers` |
-| Static IR drop at virus power | 1.6% | 0.56% (6.66 mV on VDD) | run 22s, sign-off |
-| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 13.63 / 10.62 / 10.65 mV, VSS 11.63 / 9.56 / 8.52 mV | run 22s, `scripts/ir_maps.sh` |
-| Virus / workload standard-cell power | at least 1.3 | 1.342 on the final netlist (68.72 / 51.22 mW) | run 22s, `scripts/power_ratio.sh` |
-| Virus length | under 50,000 cycles | 46,660 | run 22s, `scripts/power_ratio.sh` |
-| BIST power | under the virus's | 55.62 mW against 73.24 mW | run 22s, `scripts/power_ratio.sh` |
-| Coverage, lines / branches | 90% | 99.8% / 99.5% (99.3% by the design's bench alone, as counted at a release) | run 22s, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 18 with the fault bench; 27 (90%) and 17 (85%) by the design's bench alone, as counted at a release | run 22s, sign-off |
-| Gate-level bench runs | all | 22 of 22 | run 22s, sign-off gatesim |
-| RTL against the netlist, equivalence | pass | pass, pass | run 22s, sign-off |
-| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 flops, every position, one capture edge and the unload without error | run 22s, `scripts/scan_shift.sh` |
-| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 22s, `scripts/reset_x.sh` |
-| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 22s, `scripts/bist_netlist.sh` |
-| Random memories after BIST and reset | model matched | 4 of 4 runs | run 22s, `scripts/state_fill.sh` |
-| Routing | clean | clean, no open or short | run 22s, sign-off |
-| Parasitics | every loaded net | all but `spare_51_low`, which the extraction's wire ordering splits (open, `tool:` row in `signoff/pending`) | run 22s, sign-off |
-| LVS | clean | clean | run 22s, sign-off |
-| Antennas | clean | clean | run 22s, sign-off |
-| Electrical limits | none over | none over at any corner | run 22s, sign-off |
-| DRC | clean | clean, 0 markers of 862 rules (density not checked by the command) | run 22s, sign-off |
-| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner, manifest of commit 840af38 with a clean tree | run 22s, `make handoff` |
+| Utilization after scan swap | 54% | 54.3% | run 24s, `make check-floorplan` |
+| Scan chains | 8, lengths within one | 8 of 812 to 813 flops, 6,500 in all, no spare in a chain | run 24s, `make check-floorplan` |
+| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 24s, sign-off frozen and `make lef-compare` |
+| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.338 ns in func and bist (release 1.1: +0.265) | run 24s, sign-off |
+| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.075 ns in func and shift at the fast corner (release 1.1: +0.068) | run 24s, sign-off |
+| ECO's last view against sign-off, worst setup | aim 0.03 ns | +0.338 against +0.338 ns; hold +0.095 against +0.075 ns | run 24s, `5_5_slew.log` and sign-off |
+| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.276 / 0.394, typical 1.521 / 0.268, fast 1.098 / 0.193 ns (release 1.1: slow 2.212 / 0.344) | run 24s, `scripts/clock_tree.sh` |
+| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.276 / 0.394, typical 1.521 / 0.268, fast 1.098 / 0.193 ns; ring registers 2.023 to 2.272 ns slow | run 24s, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
+| Clock tree stage estimate against the routed tree | 0.1 ns | latest register +0.018 ns, earliest +0.064 ns at the slow corner | run 24s, `scripts/clock_estimate.sh` |
+| SRAM clock lead over the registers | 0.1 to 0.3 ns | 0.129 to 0.258 ns at the slow corner, block bank 5 at 0.129 ns | run 24s, `scripts/clock_tree.sh` |
+| Clock-pin slew, typical corner | 150 ps | within the limit (sign-off clocks, 30 of 30 items) | run 24s, sign-off |
+| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.9 um; every input tied in its group, every output open | run 24s, `make spare-check` |
+| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 24s, `make port-buffers` |
+| Static IR drop at virus power | 1.6% | 0.62% (7.42 mV on VDD) | run 24s, sign-off |
+| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.57 / 10.94 mV, VSS 10.88 / 8.83 / 7.60 mV | run 24s, `scripts/ir_maps.sh` |
+| Virus / workload standard-cell power | at least 1.3 | 1.331 on the final netlist (69.31 / 52.06 mW) | run 24s, `scripts/power_ratio.sh` |
+| Virus length | under 50,000 cycles | 46,663 | run 24s, `scripts/power_ratio.sh` |
+| BIST power | under the virus's | 47.89 mW against 73.84 mW | run 24s, `scripts/power_ratio.sh` |
+| Coverage, lines / branches | 90% | 99.8% / 99.3% by the design's bench alone | run 23f, sign-off coverage (run 24s: pass) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 18 with the fault bench; 27 (90%) and 17 (85%) by the design's bench alone, as counted at a release | run 24s and run 23f, sign-off |
+| Gate-level bench runs | all | 22 of 22 | run 24s, sign-off gatesim |
+| RTL against the netlist, equivalence | pass | pass, pass | run 24s, sign-off |
+| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 to 813 flops, every position, one capture edge and the unload without error | run 24s, `scripts/scan_shift.sh` |
+| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 24s, `scripts/reset_x.sh` |
+| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 24s, `scripts/bist_netlist.sh` |
+| Random memories after BIST and reset | model matched | 4 of 4 runs | run 24s, `scripts/state_fill.sh` |
+| Routing | clean | clean, no open or short | run 24s, sign-off |
+| Parasitics | every loaded net | all but `spare_51_low`, which the extraction's wire ordering splits (open, `tool:` row in `signoff/pending`) | run 24s, sign-off |
+| LVS | clean | clean | run 24s, sign-off |
+| Antennas | clean | clean | run 24s, sign-off |
+| Electrical limits | none over | none over at any corner (two nets over slew before the slew stage, run 24) | run 24s, sign-off |
+| DRC | clean | not judged: the run's DRC had not ended when this commit was made (run 22s, the previous layout: 0 markers of 862 rules) | run 24s, sign-off |
+| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner; LEF pins, shapes and size equal to release 1.1's; manifest of commit 307b1ae with a clean tree | run 24s, `make handoff-views` and `make lef-compare` |
 
 Runs are listed in `runs/runs.rst` with a record of each.
 
@@ -138,24 +132,26 @@ beats. The first idle cycle there costs nothing and each further one adds a
 cycle, so three idle cycles put it over 16 (design review L5). The bench
 keeps the sources gap-free over each frame's lead.
 
-Weaknesses of release 2.0, listed in `runs/release-2.0.rst`: it is not
-signed off while the command's extraction splits `spare_51_low`; fanout
-repair still builds trees of `sg13g2_buf_2`, which the 0.30 ns repair
-margin sizes only on paths within it; block bank 4's SRAM clock leads by
-0.100 ns, at the edge of the plan; the ECO's rounds time new nets on
-placement estimates, so a design whose rounds run out keeps its best round
-and ends short of the floors; the nearest spare of one type can be about
-550 um away; the clock port buffer adds about 0.1 ns to the latest
-`clk_video` arrival of the Liberty views, which the chip must balance
-(integration notes, Table 1). Two mutant survivors, the load guard of the
-tile word register and a load enable of the BIST compare, cannot be told
-from the design at the ports and stay in the sign-off report
-(specification, Table 14), and the fault bench `topi_bist_fault_tb` that
-kills the other four is an extra bench, which sign-off does not count at a
-release. The flow's estimates of data paths are up to three times too
-pessimistic in total negative slack (`runs/estimates-and-extraction.rst`).
-Release 1.0's own shift clock-tree check fails, as it did before release
-1.1 (run 22c).
+Weaknesses of release 2.0: it is not signed off while the command's
+extraction splits `spare_51_low`; fanout repair still builds trees of
+`sg13g2_buf_2`, which the 0.30 ns repair margin sizes only on paths within
+it, and the ECO's first round read -0.404 ns on such a tree at clock gate
+enables behind `pipe_en` before its repair; the ECO's rounds time new nets
+on placement estimates, so hold read +0.095 ns in the ECO's last view and
++0.075 ns at sign-off, 20 ps apart against the 15 ps that its floors allow;
+the fetch inputs' port buffers on the west edge set the worst VDD drop of
+the virus run (18.88 mV at 1.25 times the power, against 24 mV); the
+nearest spare of one type can be about 550 um away; the clock port buffer
+adds about 0.1 ns to the latest `clk_video` arrival of the Liberty views,
+which the chip must balance (integration notes, Table 1). Two mutant
+survivors, the load guard of the tile word register and a load enable of
+the BIST compare, cannot be told from the design at the ports and stay in
+the sign-off report (specification, Table 14), and the fault bench
+`topi_bist_fault_tb` that kills the other four is an extra bench, which
+sign-off does not count at a release. The flow's estimates of data paths
+are up to three times too pessimistic in total negative slack
+(`runs/estimates-and-extraction.rst`). Release 1.0's own shift clock-tree
+check fails, as it did before release 1.1 (run 22c).
 
 ## Building
 
