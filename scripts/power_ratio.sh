@@ -68,11 +68,9 @@ else
 
   # Only cell pins are traced. The wires inside each model would double the
   # trace and slow the run for nothing.
-  # The flop models act on reset edges alone. A reset synchronizer that
-  # starts low gives none, and flops behind a clock gate that stays closed in
-  # reset then kept their random start (run 24: an input's frame_open at 1,
-  # so the frame never started). Every flop model also acts on a power-on
-  # edge at 0.5 ns, as the sign-off command's models do.
+  # Every flop model also acts on a power-on edge at 0.5 ns. A reset that
+  # starts asserted gives no edge, and a flop behind a clock gate that stays
+  # closed in reset would keep its random start value.
   awk '
     /^module /                { print; print "/*verilator tracing_on*/"; delete ports; inside = 0; powered = 0; next }
     /always @\(posedge CLK, / {
