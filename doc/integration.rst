@@ -13,10 +13,11 @@ own IEEE 1149.1 test access port, eight scan chains and a memory BIST engine. Th
 and registers are given in the Topi-OVL Specification and the Topi-OVL Interface.
 
 The block is one flat hard macro in IHP SG13G2 of 2,676.48 by 1,682.10 um. It uses Metal1 to
-Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0 of run 24s, laid out from
-the RTL of commit 611434e in a clean checkout with an empty build folder and checked with
-``make signoff`` (section 10). Its input rules (Topi-OVL Interface, section 3)
-differ at the ports from those of releases 1.0 and 1.1, which keep the RTL of commit f3e4051.
+Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0 of run 24, laid out from
+the RTL of commit 611434e in a clean checkout with an empty build folder, and checked by
+``make signoff`` in run 24r, which leaves one item open on a fault of the command (section 10). Its
+input rules (Topi-OVL Interface, section 3) differ at the ports from those of releases 1.0 and
+1.1, which keep the RTL of commit f3e4051.
 
 Release 2.0 is placed and routed again from its own netlist. Its pins, their shapes, layers and order
 and its outline are those of release 1.1, and the sign-off command's frozen check holds them to
@@ -632,7 +633,8 @@ only, as in Table 12, and no chip-level tool has read them. The GDS was not comp
 layout that sign-off checks, and the LEF was not tried with a router at the chip. The scan shift
 and BIST constraints are handed over without a timing model. The GDS and SPEF with fixed dates
 have been read by KLayout and OpenSTA only, and the pin references have not yet been used on a
-database of release 2.0.
+database of release 2.0. Sign-off's DRC does not run the kit's density rules, and the GDS holds no
+metal or active fill, so density is left to the chip.
 
 10 Sign-off Status
 ==================
@@ -645,18 +647,18 @@ off under a name of its own (``topi_ovl``, ``topi_ovl_1_1`` and ``topi_ovl_1_0``
 has its own figures in the record. Release 1.1 stays signed off by run 19, and again at commit
 3e51e73 (run 22b).
 
-Release 2.0 is checked by run 24s, ``make signoff SIGNOFF_FLAGS=--record`` on the database that a
-fresh clone of commit 91b761a built with an empty build folder, with the slew stage of commit
-669d1b1 and the power-ratio script of commit 307b1ae. When these notes were written, 26 checks of
-the command had passed and its DRC, goals, levels, faults and record checks had not ended, so the
-run gives no verdict. ``parasitics`` is open on
-one item, the routed tie net ``spare_51_low`` of spare group 51, which the extraction's wire
-ordering leaves in two pieces, although the wire is joined, the same command's routing check finds
-no open on it and LVS passes. The item stands in ``signoff/pending`` as a fault of the command,
-with the spare check's ties standing in. So the release is not signed off, and the release bars
-allow nothing open. The checks of run 24s are given in Table 14.
+Release 2.0 is checked by run 24r, ``make signoff SIGNOFF_FLAGS=--record`` at commit 126c953 on
+the database that a fresh clone of commit 91b761a built with an empty build folder. The command
+ends with SIGNOFF OPEN: 28 checks pass, and ``parasitics`` is open on one item, the routed tie net
+``spare_51_low`` of spare group 51, which the extraction's wire ordering leaves in two pieces,
+although the wire is joined, the same command's routing check finds no open on it and LVS passes.
+The item stands in ``signoff/pending`` as a fault of the command, with the spare check's ties
+standing in. So the release is not signed off, and the release bars allow nothing open. Levels,
+faults and rebuilt views have nothing to judge in this configuration, the lock is compared only in
+the project's own working folder (CI does so), and a run with ``--record`` writes the record
+instead of comparing it. The checks of run 24r are given in Table 14.
 
-.. table:: Table 14. Sign-off state, release 2.0 (run 24s)
+.. table:: Table 14. Sign-off state, release 2.0 (run 24r)
 
    ===================================  ========  ==========================================================
    Check                                State     Figure
@@ -669,26 +671,30 @@ allow nothing open. The checks of run 24s are given in Table 14.
    Setup and hold                       pass      +0.338 ns setup, +0.075 ns hold, every mode and corner
    Static IR drop (sign-off)            pass      7.42 mV (0.62%) on VDD
    Antennas                             pass      no net over a rule
-   DRC                                  not run   the check had not ended
+   DRC                                  pass      no marker of the kit's 862 rules, extra rules included;
+                                                  density rules not run
    Routing, LVS                         pass      no open, short or rule marker, and the layout matches the
                                                   netlist
    Parasitics                           open      every loaded net extracted but ``spare_51_low``, which the
                                                   extraction splits (tool row in ``signoff/pending``)
    Slew, capacitance, fanout            pass      no pin over its limit, every output behind a port buffer
    Frozen against release 1.1           pass      ports, pins, pin order and outline unchanged
-   Figures against the record           not run   the check had not ended
+   Goals                                pass      first background beat 15 cycles (at most 16), 1080p frame
+                                                  1,037,306 cycles, die area and aspect 1.591
+   Figures against the record           written   19 figures of this run written to ``runs/signoff.csv``
    Clock insertion and skew             pass      2.276 / 0.394 ns in func and in shift, slow corner
    Virus to workload power ratio        pass      1.331 on the final netlist, at least 1.3
-   Timing models against the timer      pass      every arc within 1 ps of the timer at the three corners
+   Hand-off views (``make handoff``)    pass      every arc within 1 ps of the timer at the three corners,
+                                                  LEF pins, shapes and size equal to release 1.1's
    ===================================  ========  ==========================================================
 
 The last three rows come from the project's own checks and the hand-off target. Against release
 1.1, setup rose from +0.265 ns to +0.338 ns and hold from +0.068 ns to +0.075 ns.
 
-The project's own checks on the final netlist and database of release 2.0 in run 24s are given in
+The project's own checks on the final netlist and database of release 2.0 in run 24r are given in
 Table 15. Every one passed.
 
-.. table:: Table 15. Own checks, release 2.0 (run 24s)
+.. table:: Table 15. Own checks, release 2.0 (run 24r)
 
    ==========================  ========  ========================================================================
    Check                       State     Figure

@@ -131,11 +131,11 @@ started. The slew stage:
 
 The electrical check then passed 28 of 28 items, and the power-ratio check
 passed with a ratio of 1.331 (69.31 against 52.06 mW, virus 46,663 cycles).
-When this record was committed the command had passed 26 checks and left
-parasitics open on ``spare_51_low`` (the ``tool:`` row of the pending
-list). Its DRC, goals, levels, faults and record checks had not ended, and
-the run gives no verdict. Every own check passed, and the hand-off views
-matched the timer within 1 ps at the three corners.
+The command passed 26 checks and left parasitics open on ``spare_51_low``
+(the ``tool:`` row of the pending list). The run was stopped at the end of
+the session while the DRC deck was still running, so it gave no verdict,
+and its goals and record checks never ran. Every own check passed, and the
+hand-off views matched the timer within 1 ps at the three corners.
 
 .. table:: Table 2. Release 2.0 before and after the input change
 
@@ -150,12 +150,63 @@ matched the timer within 1 ps at the three corners.
    Virus / workload power           1.342                1.331
    ===============================  ===================  ===================
 
-5 Not run
+5 Run 24r
 ---------
 
-Run 24s's DRC, goals, levels, faults and record checks did not end, so
-``runs/signoff.csv`` still holds run 22's figures, and ``make handoff``
-ran only as ``make handoff-views`` and ``make lef-compare``. The flow was
-not run a second time from an empty build folder at the final commit. Run 24f, a second fresh clone started at commit 91b761a to
-show that the build repeats, was stopped in its ECO to free the machine
-for run 24s.
+Run 24r is ``make signoff SIGNOFF_FLAGS=--record FLOW_CORES=8`` at commit
+126c953 in run 24's clone, with the machine otherwise idle until run 25
+started 34 minutes in. Every stage was kept (inputs unchanged), so the run was the
+sign-off command, the own checks and ``make handoff`` on run 24s's
+database. It took 104 minutes and ended with status 0. The command's last
+lines:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1544 s
+   PASS  drc          3 of 3 items passed, 5847 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN topi_ovl (not signed off): 28 passed; open: parasitics;
+     not applicable: lock, rebuilt, levels, faults, record
+
+DRC ran the kit's 862 rules, the extra rules included, in nine KLayout
+runs and found no marker. The extra rules of the front-end layers ran on
+one core for 81 minutes (4,843 s) and set the run's length. The density rules were
+not run. The goals passed with the first background beat at 15 cycles
+(at most 16) and a 1080p frame of 1,037,306 cycles. Coverage was 99.8% of
+lines and 99.5% of branches (99.3% by the design's own bench alone), and
+the mutants 30 of 30 and 18 of 20 (90% and 85% by the design's own bench
+alone). Parasitics stayed open on ``spare_51_low`` at every corner, the
+same split as before. Slack, IR drop and the electrical items are those of
+run 24s.
+
+All 15 own checks passed again, and ``make handoff`` wrote the views,
+matched every Liberty arc to the timer within 1 ps at the three corners,
+refused the fast model read as the typical one, and found the LEF's 320
+pins, 328 shapes and size equal to release 1.1's. Its manifest names commit
+126c953 with uncommitted changes, because the record had just been written
+into the tree. The record was committed as it was written (commit a7a259d).
+
+.. table:: Table 3. Record of release 2.0, run 22 against run 24r
+
+   ===============================  ==========  ==========
+   Figure                           Run 22      Run 24r
+   ===============================  ==========  ==========
+   Setup slack (ns)                 +0.371      +0.338
+   Hold slack (ns)                  +0.083      +0.075
+   Cell area (um2)                  929,671     928,428
+   Synthesized cells                43,474      43,846
+   Wire length (um)                 4,133,340   4,102,600
+   Power (mW)                       71.57       72.14
+   Bench latency (cycles)           --          15
+   ===============================  ==========  ==========
+
+6 Not run
+---------
+
+The release bars (``make release``) were not run, since the parasitics item
+is open. Run 24f, a second fresh clone started at commit 91b761a to show
+that the build repeats, was stopped in its ECO to free the machine for run
+24s.

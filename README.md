@@ -22,16 +22,16 @@ Release 2.0 is laid out from the RTL of commit 611434e, whose inputs take
 the first beats of a frame on all three streams in one cycle and stop at the
 frame's counted last beat, take a background beat only when the next step
 consumes it, and keep the BIST result's aborted and fail bits through a
-video reset (design review C13, `runs/input-rules.rst`). Run 24s, `make
-signoff SIGNOFF_FLAGS=--record` on the database that a fresh clone of commit
-91b761a had built through the ECO, with the slew stage of commit 669d1b1 and
-the power-ratio script of commit 307b1ae, had passed 26 of the command's
-checks and left parasitics open when this commit was made. Its DRC, goals,
-levels, faults and record checks had not ended, so run 24s gives no verdict
-of the command. Every own check and the hand-off views passed. The open item
-is the parasitics check's extraction, which splits the routed tie net of
-spare group 51 in two and is listed in `signoff/pending` as a fault of the
-command (`tool:`). Release 2.0 is not signed off. Release 1.1 (run 19)
+video reset (design review C13, `runs/input-rules.rst`). Its sign-off, run
+24r (`make signoff SIGNOFF_FLAGS=--record` at commit 126c953 on the database
+that a fresh clone of commit 91b761a built with an empty build folder, slew
+stage included), ends with SIGNOFF OPEN. 28 checks pass, among them DRC
+with no marker of the kit's 862 rules and the goals, which hold the first
+background beat at 15 cycles against 16. The one open item is the
+parasitics check's extraction, which splits the routed tie net of spare
+group 51 in two and is listed in `signoff/pending` as a fault of the
+command (`tool:`). Every own check and `make handoff` passed. Release 2.0
+is not signed off. Release 1.1 (run 19)
 remains the signed-off release. It keeps the RTL of commit f3e4051 and
 misses the latency goal that the limits now hold (first background beats 37
 cycles), as `signoff/pending` lists.
@@ -65,9 +65,8 @@ instance is named `spare_<group>_<position>_<cell>` and its group's tie nets
 within 200 um of a group's centre, but the nearest spare of one type can be
 up to about 550 um away (specification, section 12.7).
 
-The record that sign-off compares with (`runs/signoff.csv`) still holds
-the figures of run 22, the previous layout of release 2.0, because run
-24s's sign-off, which was to renew it, had not ended. Each release has its
+The record that sign-off compares with (`runs/signoff.csv`) holds release
+2.0's figures from run 24r. Each release has its
 own rows under its own sign-off name (`topi_ovl`, `topi_ovl_1_1`,
 `topi_ovl_1_0`).
 
@@ -81,48 +80,48 @@ by 1,682.10 um (4.502 mm2), with a core of 2,656.32 by 1,659.42 um from
 (10.08, 11.34).
 
 The following table gives the targets and the measured results of release
-2.0, from run 24s and its sign-off command at its default corners and modes
+2.0, from run 24r and its sign-off command at its default corners and modes
 unless a script or another run is named. Earlier runs are listed with
 their commits in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells (synthesis) | about 33,000 | inside the sign-off size bounds (2 of 2 items); 34,588 at SEARCH_SHIFTS 27 on the RTL of f3e4051 (run 22s) | run 24s, sign-off size |
-| Frame time, 1080p projection | 1,100,000 cycles | 1,037,306 (61,470 cycles for 1920x64) | run 24s, sign-off bench workload |
-| Background to output latency, every beat of every bench run | 16 cycles | 8 cycles for every beat but the first of a frame, 15 for the first; worst 15 (`bench_max_latency_cycles`) | run 23f, sign-off bench, RTL 611434e |
-| Utilization after scan swap | 54% | 54.3% | run 24s, `make check-floorplan` |
-| Scan chains | 8, lengths within one | 8 of 812 to 813 flops, 6,500 in all, no spare in a chain | run 24s, `make check-floorplan` |
-| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 24s, sign-off frozen and `make lef-compare` |
-| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.338 ns in func and bist (release 1.1: +0.265) | run 24s, sign-off |
-| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.075 ns in func and shift at the fast corner (release 1.1: +0.068) | run 24s, sign-off |
-| ECO's last view against sign-off, worst setup | aim 0.03 ns | +0.338 against +0.338 ns; hold +0.095 against +0.075 ns | run 24s, `5_5_slew.log` and sign-off |
-| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.276 / 0.394, typical 1.521 / 0.268, fast 1.098 / 0.193 ns (release 1.1: slow 2.212 / 0.344) | run 24s, `scripts/clock_tree.sh` |
-| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.276 / 0.394, typical 1.521 / 0.268, fast 1.098 / 0.193 ns; ring registers 2.023 to 2.272 ns slow | run 24s, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
-| Clock tree stage estimate against the routed tree | 0.1 ns | latest register +0.018 ns, earliest +0.064 ns at the slow corner | run 24s, `scripts/clock_estimate.sh` |
-| SRAM clock lead over the registers | 0.1 to 0.3 ns | 0.129 to 0.258 ns at the slow corner, block bank 5 at 0.129 ns | run 24s, `scripts/clock_tree.sh` |
-| Clock-pin slew, typical corner | 150 ps | within the limit (sign-off clocks, 30 of 30 items) | run 24s, sign-off |
-| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.9 um; every input tied in its group, every output open | run 24s, `make spare-check` |
-| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 24s, `make port-buffers` |
-| Static IR drop at virus power | 1.6% | 0.62% (7.42 mV on VDD) | run 24s, sign-off |
-| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.57 / 10.94 mV, VSS 10.88 / 8.83 / 7.60 mV | run 24s, `scripts/ir_maps.sh` |
-| Virus / workload standard-cell power | at least 1.3 | 1.331 on the final netlist (69.31 / 52.06 mW) | run 24s, `scripts/power_ratio.sh` |
-| Virus length | under 50,000 cycles | 46,663 | run 24s, `scripts/power_ratio.sh` |
-| BIST power | under the virus's | 47.89 mW against 73.84 mW | run 24s, `scripts/power_ratio.sh` |
-| Coverage, lines / branches | 90% | 99.8% / 99.3% by the design's bench alone | run 23f, sign-off coverage (run 24s: pass) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 18 with the fault bench; 27 (90%) and 17 (85%) by the design's bench alone, as counted at a release | run 24s and run 23f, sign-off |
-| Gate-level bench runs | all | 22 of 22 | run 24s, sign-off gatesim |
-| RTL against the netlist, equivalence | pass | pass, pass | run 24s, sign-off |
-| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 to 813 flops, every position, one capture edge and the unload without error | run 24s, `scripts/scan_shift.sh` |
-| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 24s, `scripts/reset_x.sh` |
-| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 24s, `scripts/bist_netlist.sh` |
-| Random memories after BIST and reset | model matched | 4 of 4 runs | run 24s, `scripts/state_fill.sh` |
-| Routing | clean | clean, no open or short | run 24s, sign-off |
-| Parasitics | every loaded net | all but `spare_51_low`, which the extraction's wire ordering splits (open, `tool:` row in `signoff/pending`) | run 24s, sign-off |
-| LVS | clean | clean | run 24s, sign-off |
-| Antennas | clean | clean | run 24s, sign-off |
-| Electrical limits | none over | none over at any corner (two nets over slew before the slew stage, run 24) | run 24s, sign-off |
-| DRC | clean | not judged: the run's DRC had not ended when this commit was made (run 22s, the previous layout: 0 markers of 862 rules) | run 24s, sign-off |
-| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner; LEF pins, shapes and size equal to release 1.1's; manifest of commit 307b1ae with a clean tree | run 24s, `make handoff-views` and `make lef-compare` |
+| Logic cells (synthesis) | about 33,000 | 34,924, inside the sign-off size bounds (2 of 2 items) | run 24r, sign-off size |
+| Frame time, 1080p projection | 1,100,000 cycles | 1,037,306 (61,470 cycles for 1920x64) | run 24r, sign-off bench workload |
+| Background to output latency, every beat of every bench run | 16 cycles | 8 cycles for every beat but the first of a frame, 15 for the first; worst 15 (`bench_max_latency_cycles`, goal passed) | run 24r, sign-off bench and goals |
+| Utilization after scan swap | 54% | 54.3% | run 24r, `make check-floorplan` |
+| Scan chains | 8, lengths within one | 8 of 812 to 813 flops, 6,500 in all, no spare in a chain | run 24r, `make check-floorplan` |
+| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 24r, sign-off frozen and `make lef-compare` |
+| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.338 ns in func and bist (release 1.1: +0.265) | run 24r, sign-off |
+| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.075 ns in func and shift at the fast corner (release 1.1: +0.068) | run 24r, sign-off |
+| ECO's last view against sign-off, worst setup | aim 0.03 ns | +0.338 against +0.338 ns; hold +0.095 against +0.075 ns | run 24s, `5_5_slew.log`, and run 24r, sign-off |
+| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.276 / 0.394, typical 1.521 / 0.268, fast 1.098 / 0.193 ns (release 1.1: slow 2.212 / 0.344) | run 24r, `scripts/clock_tree.sh` |
+| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.276 / 0.394, typical 1.521 / 0.268, fast 1.098 / 0.193 ns; ring registers 2.023 to 2.272 ns slow | run 24r, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
+| Clock tree stage estimate against the routed tree | 0.1 ns | latest register +0.018 ns, earliest +0.064 ns at the slow corner | run 24r, `scripts/clock_estimate.sh` |
+| SRAM clock lead over the registers | 0.1 to 0.3 ns | 0.129 to 0.258 ns at the slow corner, block bank 5 at 0.129 ns | run 24r, `scripts/clock_tree.sh` |
+| Clock-pin slew, typical corner | 150 ps | within the limit (sign-off clocks, 30 of 30 items) | run 24r, sign-off |
+| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.9 um; every input tied in its group, every output open | run 24r, `make spare-check` |
+| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 24r, `make port-buffers` |
+| Static IR drop at virus power | 1.6% | 0.62% (7.42 mV on VDD) | run 24r, sign-off |
+| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.57 / 10.94 mV, VSS 10.88 / 8.83 / 7.60 mV | run 24r, `scripts/ir_maps.sh` |
+| Virus / workload standard-cell power | at least 1.3 | 1.331 on the final netlist (69.31 / 52.06 mW) | run 24r, `scripts/power_ratio.sh` |
+| Virus length | under 50,000 cycles | 46,663 | run 24r, `scripts/power_ratio.sh` |
+| BIST power | under the virus's | 47.89 mW against 73.84 mW | run 24r, `scripts/power_ratio.sh` |
+| Coverage, lines / branches | 90% | 99.8% / 99.5% with every bench; 99.8% / 99.3% by the design's bench alone | run 24r, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 18 with the fault bench; 27 (90%) and 17 (85%) by the design's bench alone, as counted at a release | run 24r, sign-off |
+| Gate-level bench runs | all | 22 of 22 | run 24r, sign-off gatesim |
+| RTL against the netlist, equivalence | pass | pass, pass | run 24r, sign-off |
+| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 to 813 flops, every position, one capture edge and the unload without error | run 24r, `scripts/scan_shift.sh` |
+| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 24r, `scripts/reset_x.sh` |
+| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 24r, `scripts/bist_netlist.sh` |
+| Random memories after BIST and reset | model matched | 4 of 4 runs | run 24r, `scripts/state_fill.sh` |
+| Routing | clean | clean, no open or short | run 24r, sign-off |
+| Parasitics | every loaded net | all but `spare_51_low`, which the extraction's wire ordering splits (open, `tool:` row in `signoff/pending`) | run 24r, sign-off |
+| LVS | clean | clean | run 24r, sign-off |
+| Antennas | clean | clean | run 24r, sign-off |
+| Electrical limits | none over | none over at any corner (two nets over slew before the slew stage, run 24) | run 24r, sign-off |
+| DRC | clean | 0 markers of the kit's 862 rules, extra rules included; the density rules were not run | run 24r, sign-off |
+| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner; LEF pins, shapes and size equal to release 1.1's | run 24r, `make handoff` |
 
 Runs are listed in `runs/runs.rst` with a record of each.
 
@@ -143,7 +142,9 @@ the fetch inputs' port buffers on the west edge set the worst VDD drop of
 the virus run (18.88 mV at 1.25 times the power, against 24 mV); the
 nearest spare of one type can be about 550 um away; the clock port buffer
 adds about 0.1 ns to the latest `clk_video` arrival of the Liberty views,
-which the chip must balance (integration notes, Table 1). Two mutant
+which the chip must balance (integration notes, Table 1). The sign-off
+DRC does not run the kit's density rules, and the GDS holds no metal or
+active fill, so density is left to the chip. Two mutant
 survivors, the load guard of the tile word register and a load enable of
 the BIST compare, cannot be told from the design at the ports and stay in
 the sign-off report (specification, Table 14), and the fault bench
