@@ -203,10 +203,35 @@ into the tree. The record was committed as it was written (commit a7a259d).
    Bench latency (cycles)           --          15
    ===============================  ==========  ==========
 
-6 Not run
+6 Run 25
+--------
+
+Run 25 is a fresh clone of commit 126c953 with an empty build folder.
+``make finish-2.0 FLOW_CORES=8`` built every stage, and the clone was then
+brought to commit c4b01f2, which adds the record and documents only, for
+``make signoff`` (86 minutes, status 0), in which every stage was kept.
+The ECO repeated run 24's rounds (-0.404 then +0.336 ns setup, +0.095 ns
+hold) and the slew stage the same two buffers. The detailed route, the
+slew stage's result, the final database and the final netlist are equal
+to run 24's byte for byte. The flow's GDS has another checksum, and the
+hand-off GDS, written with fixed dates, is equal.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4861 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN topi_ovl (not signed off): 29 passed; open: parasitics;
+     not applicable: lock, rebuilt, levels, faults
+
+Every figure but the RTL simulation time equals run 24r's. All 15 own
+checks passed, and the manifest
+of ``make handoff`` names commit c4b01f2 with a clean tree and lists the
+same bytes and checksums for every view as run 24r's.
+
+7 Not run
 ---------
 
 The release bars (``make release``) were not run, since the parasitics item
-is open. Run 24f, a second fresh clone started at commit 91b761a to show
-that the build repeats, was stopped in its ECO to free the machine for run
-24s.
+is open. Run 24f, a second fresh clone started at commit 91b761a, was
+stopped in its ECO to free the machine for run 24s.

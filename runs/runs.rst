@@ -72,6 +72,7 @@ standard-cell area, macros aside.
    24    propagated   extracted   91b761a                     ECO            +0.336     0          +0.095  0         --     --          input-rules.rst
    24s   propagated   extracted   669d1b1, run 24's ECO       sign-off       +0.338     0          +0.075  0         --     --          input-rules.rst
    24r   propagated   extracted   126c953, run 24s's layout   sign-off       +0.338     0          +0.075  0         0      928,428     input-rules.rst
+   25    propagated   extracted   c4b01f2, fresh clone        sign-off       +0.338     0          +0.075  0         0      928,428     input-rules.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Slacks of runs 6 to 10 and 16 to 16d and 16f are the flow's own after

@@ -30,8 +30,11 @@ with no marker of the kit's 862 rules and the goals, which hold the first
 background beat at 15 cycles against 16. The one open item is the
 parasitics check's extraction, which splits the routed tie net of spare
 group 51 in two and is listed in `signoff/pending` as a fault of the
-command (`tool:`). Every own check and `make handoff` passed. Release 2.0
-is not signed off. Release 1.1 (run 19)
+command (`tool:`). Every own check and `make handoff` passed. Run 25, a
+fresh clone with an empty build folder, built the same routed and final
+databases byte for byte, and its `make signoff` at commit c4b01f2 gave the
+same verdict with the record check passed (29 checks) and hand-off views
+equal to run 24r's from a clean tree. Release 2.0 is not signed off. Release 1.1 (run 19)
 remains the signed-off release. It keeps the RTL of commit f3e4051 and
 misses the latency goal that the limits now hold (first background beats 37
 cycles), as `signoff/pending` lists.
