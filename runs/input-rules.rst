@@ -225,9 +225,9 @@ hand-off GDS, written with fixed dates, is equal.
      not applicable: lock, rebuilt, levels, faults
 
 Every figure but the RTL simulation time equals run 24r's. All 15 own
-checks passed, and the manifest
-of ``make handoff`` names commit c4b01f2 with a clean tree and lists the
-same bytes and checksums for every view as run 24r's.
+checks passed, and the manifest of ``make handoff`` names commit c4b01f2
+with a clean tree and lists the same bytes and checksums for every view as
+run 24r's.
 
 7 Not run
 ---------
