@@ -654,9 +654,9 @@ ends with SIGNOFF OPEN: 28 checks pass, and ``parasitics`` is open on one item, 
 although the wire is joined, the same command's routing check finds no open on it and LVS passes.
 The item stands in ``signoff/pending`` as a fault of the command, with the spare check's ties
 standing in. So the release is not signed off, and the release bars allow nothing open. Levels,
-faults and rebuilt views have nothing to judge in this configuration, the lock is compared only in
-the project's own working folder (CI does so), and a run with ``--record`` writes the record
-instead of comparing it. Run 25, a fresh clone with an empty build folder, built the same routed
+faults and rebuilt views have nothing to judge in this configuration, the lock check found nothing
+to compare in the run's clone, and a run with ``--record`` writes the record instead of comparing
+it. Run 25, a fresh clone with an empty build folder, built the same routed
 and final databases byte for byte, and its ``make signoff`` at commit c4b01f2 gave the same
 verdict with the record check passed, 21 of 21 items. The checks of run 24r are given in
 Table 14.

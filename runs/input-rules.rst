@@ -132,9 +132,9 @@ started. The slew stage:
 The electrical check then passed 28 of 28 items, and the power-ratio check
 passed with a ratio of 1.331 (69.31 against 52.06 mW, virus 46,663 cycles).
 The command passed 26 checks and left parasitics open on ``spare_51_low``
-(the ``tool:`` row of the pending list). The run was stopped at the end of
-the session while the DRC deck was still running, so it gave no verdict,
-and its goals and record checks never ran. Every own check passed, and the
+(the ``tool:`` row of the pending list). The run was stopped while the DRC
+deck was still running, so it gave no verdict, and its goals and record
+checks never ran. Every own check passed, and the
 hand-off views matched the timer within 1 ps at the three corners.
 
 .. table:: Table 2. Release 2.0 before and after the input change
@@ -155,8 +155,8 @@ hand-off views matched the timer within 1 ps at the three corners.
 
 Run 24r is ``make signoff SIGNOFF_FLAGS=--record FLOW_CORES=8`` at commit
 126c953 in run 24's clone, with the machine otherwise idle until run 25
-started 34 minutes in. Every stage was kept (inputs unchanged), so the run was the
-sign-off command, the own checks and ``make handoff`` on run 24s's
+started 34 minutes in. Every stage was kept (inputs unchanged), so the run
+was the sign-off command, the own checks and ``make handoff`` on run 24s's
 database. It took 104 minutes and ended with status 0. The command's last
 lines:
 
@@ -173,8 +173,8 @@ lines:
 
 DRC ran the kit's 862 rules, the extra rules included, in nine KLayout
 runs and found no marker. The extra rules of the front-end layers ran on
-one core for 81 minutes (4,843 s) and set the run's length. The density rules were
-not run. The goals passed with the first background beat at 15 cycles
+one core for 81 minutes (4,843 s) and set the run's length. The density
+rules were not run. The goals passed with the first background beat at 15 cycles
 (at most 16) and a 1080p frame of 1,037,306 cycles. Coverage was 99.8% of
 lines and 99.5% of branches (99.3% by the design's own bench alone), and
 the mutants 30 of 30 and 18 of 20 (90% and 85% by the design's own bench
