@@ -52,8 +52,13 @@ proc cell_state {block} {
 
 # Only new and resized cells may move, so that the registers and the clock
 # tree keep their places and their routes. Every net of a new, resized or
-# moved cell is then unrouted for the incremental global route.
+# moved cell is then unrouted for the incremental global route. Where the
+# SRAM antenna diodes are in use (release 2.0), a repair buffer at an SRAM
+# pin or load gets its diode here.
 proc place_and_unroute {block before} {
+  if {[llength [info procs block_diodes]]} {
+    block_diodes $block
+  }
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
@@ -67,6 +72,9 @@ proc place_and_unroute {block before} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  if {[llength [info procs block_diodes]]} {
+    report_block_diodes $block
+  }
 
   set touched {}
   foreach inst [$block getInsts] {

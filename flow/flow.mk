@@ -146,7 +146,8 @@ cts-2.0: place-2.0
 
 grt-2.0: cts-2.0
 	$(STAGE) grt_2_0 cts_2_0 "$(RELEASE_2_0_ORFS) do-5_1_grt" $(RELEASE_2_0_INPUTS) $(GRT_INPUTS) \
-	  flow/release_2_0/route_antennas.tcl flow/release_2_0/port_buffers_fixed.tcl
+	  flow/release_2_0/route_antennas.tcl flow/release_2_0/port_buffers_fixed.tcl flow/release_2_0/grt_diodes.tcl \
+	  flow/block_diodes.tcl
 
 route-2.0: grt-2.0
 	$(STAGE) route_2_0 grt_2_0 "$(RELEASE_2_0_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
@@ -161,7 +162,7 @@ eco-2.0: route-2.0
 	  STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/5_route.odb $(STAGE) eco_2_0 route_2_0 \
 	  "$(RELEASE_2_0_ORFS) run RUN_SCRIPT=$(abspath flow/release_2_0/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco" \
 	  $(RELEASE_2_0_INPUTS) $(ECO_INPUTS) flow/release_2_0/eco.mk flow/release_2_0/eco.tcl \
-	  flow/release_2_0/port_buffers_fixed.tcl
+	  flow/release_2_0/port_buffers_fixed.tcl flow/block_diodes.tcl
 
 # Buffers on the nets that the ECO's final routes leave over their slew
 # limit. The stage starts from a copy of the ECO's result, taken again
@@ -173,7 +174,7 @@ slew-2.0: eco-2.0
 	STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/5_route.odb $(STAGE) slew_2_0 eco_2_0 \
 	  "$(RELEASE_2_0_ORFS) run RUN_SCRIPT=$(abspath flow/release_2_0/eco_slew.tcl) RUN_LOG_NAME_STEM=5_5_slew" \
 	  $(RELEASE_2_0_INPUTS) flow/stages/eco.mk flow/eco_extract.tcl flow/release_2_0/eco_slew.tcl \
-	  flow/release_2_0/port_buffers_fixed.tcl
+	  flow/release_2_0/port_buffers_fixed.tcl flow/block_diodes.tcl
 
 finish-2.0: slew-2.0
 	STAGE_OUTPUT=$(RELEASE_2_0_RESULTS)/6_final.gds $(STAGE) finish_2_0 slew_2_0 \

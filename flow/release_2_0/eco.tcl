@@ -10,6 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+source $::env(FLOW_DIR)/block_diodes.tcl
 source $::env(FLOW_DIR)/eco.tcl
 
 source $::env(FLOW_DIR)/release_2_0/port_buffers_fixed.tcl

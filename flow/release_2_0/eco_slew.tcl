@@ -123,11 +123,16 @@ foreach name $nets {
   incr index
 }
 
+# A buffer on an SRAM output net is a new SRAM load
+source $::env(FLOW_DIR)/block_diodes.tcl
+lappend buffered {*}[block_diodes $block]
+
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_block_diodes $block
 
 # ----------------------------------------------------------------------------
 # Routes of the buffered nets
