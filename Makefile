@@ -96,7 +96,8 @@ clean:
 	rm -rf build/flow build/signoff build/checks build/handoff build/power build/ir \
 	  build/clock_tree build/clock_tree_shift \
 	  build/clock_estimate build/clock_estimate_old \
-	  build/scan_shift build/reset_x build/bist_netlist build/spare_check build/pin_compare
+	  build/scan_shift build/reset_x build/bist_netlist build/spare_check build/pin_compare \
+	  build/antenna_strict build/antenna_strict_fault
 
 # ----------------------------------------------------------------------------
 # Project checks the sign-off tool does not make
@@ -105,7 +106,7 @@ clean:
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 CHECKS = state-fill check-floorplan clock-tree clock-tree-shift power-ratio-final ir-maps scan-shift reset-x \
          bist-netlist port-buffers port-buffers-fault spare-check spare-check-fault clock-estimate \
-         clock-estimate-old
+         clock-estimate-old block-diodes block-diodes-fault antenna-strict-fault antenna-strict
 CLOCK_ESTIMATE_TREE = $(FLOW_BUILD)/results/ihp-sg13g2/topi_ovl/release_2_0/4_cts.odb
 
 .PHONY: checks $(CHECKS) power-ratio handoff handoff-views
@@ -222,6 +223,39 @@ spare-check-fault: $(RELEASE_STAGE)
 	grep -h "^FAIL spare ties" $(SPARE_FAULT_DIR)/open_input.log
 	grep -h "^  $(SPARE_OPEN_PIN) is open$$" $(SPARE_FAULT_DIR)/open_input.log
 	grep -h "^FAIL spare reach" $(SPARE_FAULT_DIR)/group_removed.log
+
+# SRAM antenna diodes in the final database, within the flow's reach of
+# their pins. The check must refuse the database with the diodes of one
+# SRAM pin's net taken away.
+BLOCK_DIODE_REACH = $(shell sed -n 's/^export BLOCK_DIODE_REACH_UM *= *//p' flow/release_2_0/route.mk)
+BLOCK_DIODE_CHECK = RESULTS_DIR=$(FINAL_RESULTS) PROJECT_ROOT=$(CURDIR) BLOCK_DIODE_REACH_UM=$(BLOCK_DIODE_REACH) \
+                    openroad -no_init -no_splash -threads 2 -exit scripts/block_diodes_check.tcl
+
+.PHONY: block-diodes block-diodes-fault antenna-strict antenna-strict-fault
+block-diodes: $(RELEASE_STAGE)
+	$(BLOCK_DIODE_CHECK)
+
+block-diodes-fault: $(RELEASE_STAGE)
+	mkdir -p build/checks
+	! BLOCK_DIODE_FAULT=1 $(BLOCK_DIODE_CHECK) > build/checks/block_diodes_removed.log 2>&1
+	grep -h "^FAIL block-diodes" build/checks/block_diodes_removed.log
+
+# The kit's antenna rules on the release's GDS, with the SRAMs' own metal
+# and gates, and with a diode or driver protecting a net only from the layer
+# that joins it. The check must refuse an SRAM input that carries a long
+# wire, and pass it once a diode joins the wire.
+ANTENNA_FAULT_DIR = build/antenna_strict_fault
+antenna-strict: $(RELEASE_STAGE)
+	scripts/antenna_strict.sh $(FINAL_RESULTS)/6_final.gds topi_ovl build/antenna_strict
+
+antenna-strict-fault:
+	mkdir -p $(ANTENNA_FAULT_DIR)
+	for case in bare diode; do \
+	  python3 tests/cases/antenna_fault_layout.py $(ANTENNA_FAULT_DIR)/$$case.gds $$case || exit 1; \
+	done
+	! scripts/antenna_strict.sh $(ANTENNA_FAULT_DIR)/bare.gds antenna_fault $(ANTENNA_FAULT_DIR)/bare
+	grep -h "^  Ant.b_Metal2 " $(ANTENNA_FAULT_DIR)/bare/summary.txt
+	scripts/antenna_strict.sh $(ANTENNA_FAULT_DIR)/diode.gds antenna_fault $(ANTENNA_FAULT_DIR)/diode
 
 # ----------------------------------------------------------------------------
 # Hand-off views
