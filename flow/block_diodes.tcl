@@ -75,8 +75,25 @@ proc diode_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Pairs each pin with a diode of its net within reach (dbu), nearest pairs
-# first, and returns the pins left without one
+# Finds a diode for pin, taking one from another pin only where that pin
+# can move to a diode of its own (one augmenting path of a bipartite match)
+proc claim_diode {pin reachable_name owner_name seen_name} {
+  upvar $reachable_name reachable $owner_name owner $seen_name seen
+  foreach inst [dict get $reachable $pin] {
+    if {[dict exists $seen $inst]} {
+      continue
+    }
+    dict set seen $inst 1
+    if {![dict exists $owner $inst] || [claim_diode [dict get $owner $inst] reachable owner seen]} {
+      dict set owner $inst $pin
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pairs each pin with a diode of its net within reach (dbu), one diode to a
+# pin, and returns the pins left without one
 proc unprotected_pins {block reach} {
   set by_net {}
   foreach iterm [block_diode_pins $block] {
@@ -91,27 +108,22 @@ proc unprotected_pins {block reach} {
         lappend diodes [$other getInst]
       }
     }
-    set pairs {}
+    set reachable {}
     foreach iterm $pins {
       set point [pin_centre $iterm]
+      set near {}
       foreach inst $diodes {
         set gap [distance $point [diode_centre $inst]]
         if {$gap <= $reach} {
-          lappend pairs [list $gap $iterm $inst]
+          lappend near [list $gap $inst]
         }
       }
+      dict set reachable $iterm [lmap entry [lsort -integer -index 0 $near] { lindex $entry 1 }]
     }
-    set paired {}
-    foreach pair [lsort -integer -index 0 $pairs] {
-      lassign $pair gap iterm inst
-      if {[dict exists $paired $iterm] || [dict exists $paired $inst]} {
-        continue
-      }
-      dict set paired $iterm 1
-      dict set paired $inst 1
-    }
+    set owner {}
     foreach iterm $pins {
-      if {![dict exists $paired $iterm]} {
+      set seen {}
+      if {![claim_diode $iterm reachable owner seen]} {
         lappend missing $iterm
       }
     }
@@ -156,7 +168,14 @@ proc report_block_diodes {block} {
   set missing [unprotected_pins $block [ord::microns_to_dbu $::block_diode_reach]]
   puts "Block diodes: [llength $pins] pins, [llength $missing] without a diode within $::block_diode_reach um"
   foreach iterm $missing {
-    puts "Block diodes: none at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set gaps {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq $::block_diode_master} {
+        lappend gaps [format %.1f [expr {[distance [pin_centre $iterm] [diode_centre [$other getInst]]] / double([ord::microns_to_dbu 1])}]]
+      }
+    }
+    puts "Block diodes: none at [[$iterm getInst] getName]/[[$iterm getMTerm] getName],\
+      diodes of its net at [lsort -real $gaps] um"
   }
   return [llength $missing]
 }
