@@ -1051,6 +1051,26 @@ The project's spare check (section 15.2) reads the final database and gives the 
 largest distance from a standard cell to the nearest group, the reach of each type, and that no
 spare input floats, no spare output drives a net and every spare is on its supplies.
 
+12.8 Antenna diodes at the SRAMs
+--------------------------------
+
+From release 2.0 every SRAM input and every cell input that an SRAM output drives has an antenna
+diode (``sg13g2_antennanp``) of its own beside it. The router's antenna check reads the macros'
+abstracts, which hold neither the metal nor the gates inside a macro, and the kit's rule counts a
+driver or a diode only from the metal layer that joins it to the net. A net that reaches an SRAM
+input over a higher metal than its driver is therefore unprotected on the layers below, where the
+macro's own wire already takes a ratio of up to 82 of the limit of 200 (``ANTENNAMAXAREACAR`` of
+``A_ADDR[7]`` and ``B_ADDR[7]`` of the two-port macro's LEF). On an SRAM output the driver
+lies inside the macro, so the cell inputs that it drives are protected only by their own diodes.
+
+The diodes are placed before global routing at their pins, an SRAM pin's diode outside the macro's
+10 um keep-out, and legalized onto the nearest free sites. A diode counts as a pin's when it lies
+on the pin's net within 70 um of the pin, one diode to a pin, which holds for every diode that
+legalization placed. Where the global route repair, the ECO or the slew stage buffers such a net,
+the stage adds the diodes that are then missing before it legalizes (``flow/block_diodes.tcl``).
+The eleven macros have 3,152 connected inputs, 1,711 of them on tie cells, and their outputs drive
+672 cell inputs.
+
 13 Timing Budgets
 =================
 
@@ -1342,6 +1362,14 @@ Table 13 for what the command does not measure.
                                200 um of a group's centre, every spare input is on a tie cell of its
                                own group, no spare output drives a net, and every spare is fixed,
                                dont_touch and on its supplies (section 12.7).
+
+   SRAM diodes (from 2.0)      Every SRAM input and every cell input that an SRAM output drives has a
+                               diode of its own on its net within 70 um in the final database
+                               (section 12.8).
+
+   Strict antennas (from 2.0)  The kit's antenna rules on the GDS, the SRAMs' metal and gates
+                               included, with a diode or driver counted only from the layer that
+                               joins it: no marker, so no ratio of 200 or more.
    ==========================  ========================================================================
 
 15.3 Fault bench and mutant survivors

@@ -59,6 +59,7 @@ pins, shapes and size (`scripts/lef_compare.py`). What changed from release
 | `sg13g2_buf_1` left out of repair, ECO included, and a 0.30 ns setup margin for repair after the tree | release 1.1's worst setup paths ran through `buf_1` fanout buffers driving 100 to 200 fF |
 | ECO margins of 0.30 ns setup and 0.10 ns hold, repeated on its own final routes | the routes of the ECO's last repair cost run 21's worst path 0.16 ns after its last extraction |
 | A slew stage after the ECO, one `sg13g2_buf_8` on each net over its limit on the final routes | the ECO times its new nets on placement estimates, and two nets stayed over their slew limit (run 24) |
+| An `sg13g2_antennanp` beside every SRAM input and every cell input that an SRAM output drives, placed before global routing and added again wherever a later repair buffers such a net | the router's antenna check does not see the metal and gates inside the macros, and on the GDS of run 26 the strict antenna check found SRAM inputs over the kit's ratio of 200 (specification, section 12.8) |
 
 Spares for the next change in metal are listed in Table 2 of
 `runs/release-2.0.rst` by cell and kind. Every group starts with an
@@ -161,8 +162,8 @@ check fails, as it did before release 1.1 (run 22c).
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts),
 Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, KLayout, ImageMagick's `convert`, and the IHP SG13G2 PDK in
-`$PDK_ROOT`.
+`$FLOW_HOME`, KLayout, Python 3 with the `klayout` module, ImageMagick's
+`convert`, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 `build/` is created by the targets; a link to a cache folder works too.
 
 | Target | What it does |
@@ -184,6 +185,9 @@ Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
 | `make clock-net-lengths` | each clock net's Steiner against routed length on the release's final database (`scripts/clock_net_lengths.tcl`), for tracing the clock estimate |
 | `make spare-check` | the spare cells of release 2.0 on its final database (`scripts/spare_check.sh`), described below |
 | `make spare-check-fault` | the same check on a copy with one spare input left open and on a copy with one group removed, both of which must fail |
+| `make block-diodes`, `block-diodes-fault` | an antenna diode on the net of every SRAM input and of every cell input that an SRAM output drives, within 70 um of the pin, in the final database (`scripts/block_diodes_check.tcl`), and the same check with one pin's diodes removed, which must fail |
+| `make antenna-strict` | the kit's antenna rules on the release's GDS, SRAM metal and gates included, with a diode or driver counted only from the metal layer that joins it (`scripts/antenna_strict.sh`, which edits a copy of the kit's deck at run time); it takes about half an hour or more |
+| `make antenna-strict-fault` | the same check on an SRAM whose input carries a long wire, which must fail, and on the same layout with a diode joined to the wire, which must pass |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, scan chain order, SPEF at each corner and the constraints of every mode, in `build/handoff`, with a manifest and the Liberty views checked against the timer; two hand-offs of one database are equal byte for byte |
 | `make handoff-views` | the same views from the database as it stands, without running the flow |
 | `make pin-references` | after `make handoff-views`, the release's pin view for the frozen check (`signoff/topi_ovl_1_1_pins.def`) and the pins of its LEF (`signoff/topi_ovl_1_1_lef_pins.txt`) |
