@@ -3,21 +3,21 @@ topi_ovl,bench_frame_cycles,61470
 topi_ovl,bench_frame_lines,64
 topi_ovl,bench_frame_width,1920
 topi_ovl,bench_latency_cycles,15
-topi_ovl,cell_area_um2,928428
+topi_ovl,cell_area_um2,952702
 topi_ovl,core_area_um2,4.40795e+06
 topi_ovl,die_area_um2,4.50211e+06
 topi_ovl,die_aspect,1.59115
-topi_ovl,excepted_endpoints,1896
+topi_ovl,excepted_endpoints,1890
 topi_ovl,exceptions,35
 topi_ovl,frame_cycles_1080p,1.03731e+06
-topi_ovl,hold_slack_ns,0.075487
+topi_ovl,hold_slack_ns,0.077529
 topi_ovl,max_delays_ns,48.695
 topi_ovl,period_ns,8.695
-topi_ovl,power_mw,72.1393
-topi_ovl,setup_slack_ns,0.337644
+topi_ovl,power_mw,72.1775
+topi_ovl,setup_slack_ns,0.401407
 topi_ovl,synth_cells,43846
-topi_ovl,timed_endpoints,56477
-topi_ovl,wire_length_um,4.1026e+06
+topi_ovl,timed_endpoints,56474
+topi_ovl,wire_length_um,4.14494e+06
 topi_ovl_1_0,bench_frame_cycles,61469
 topi_ovl_1_0,bench_frame_lines,64
 topi_ovl_1_0,bench_frame_width,1920
