@@ -73,6 +73,10 @@ standard-cell area, macros aside.
    24s   propagated   extracted   669d1b1, run 24's ECO       sign-off       +0.338     0          +0.075  0         --     --          input-rules.rst
    24r   propagated   extracted   126c953, run 24s's layout   sign-off       +0.338     0          +0.075  0         0      928,428     input-rules.rst
    25    propagated   extracted   c4b01f2, fresh clone        sign-off       +0.338     0          +0.075  0         0      928,428     input-rules.rst
+   26    propagated   extracted   6c26db9, rebuilt            ECO, GDS       +0.336     0          +0.095  0         --     --          sram-antennas.rst
+   27    propagated   extracted   e1998f5, run 26's tree      ECO, GDS       +0.401     0          +0.101  0         --     --          sram-antennas.rst
+   27s   propagated   extracted   e1998f5, run 27's layout    sign-off       +0.401     0          +0.078  0         0      952,702     sram-antennas.rst
+   28    propagated   extracted   run 27's ECO, margin        slew stage     +0.401     0          +0.101  0         --     --          sram-antennas.rst
    ====  ===========  ==========  ==========================  =============  =========  =========  ======  ========  =====  ==========  =====================================
 
 Slacks of runs 6 to 10 and 16 to 16d and 16f are the flow's own after

@@ -126,8 +126,60 @@ The global route stage's repair buffered about twice the nets of run 26.
 Each diode adds a pin and a wire to its net, but the repaired nets were not
 traced.
 
-5 Not met and not run
+5 Sign-off, run 27s
+-------------------
+
+Run 27s is ``make signoff SIGNOFF_FLAGS=--record FLOW_CORES=8`` at commit
+e1998f5 on run 27's database, with every stage kept. It took 62 minutes
+and ended with status 1, because the strict antenna check failed. The
+command gave the verdict of run 24r:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 193 s
+   PASS  drc          3 of 3 items passed, 2740 s
+   SIGNOFF OPEN topi_ovl (not signed off): 28 passed; open: parasitics; not applicable: lock, rebuilt, levels, faults, record
+
+The open item is still ``spare_51_low``, as ``signoff/pending`` lists it.
+DRC found no marker of the kit's 862 rules. Of the own checks, 18 of 19
+passed, and ``make handoff`` passed with every Liberty arc within 1 ps of
+the timer at each corner and the LEF's pins equal to release 1.1's. Its
+manifest names commit e1998f5 with uncommitted changes, which are the
+record that the same run had just written. Table 3 compares the sign-offs
+of the layouts without and with the diodes.
+
+.. table:: Table 3. Sign-off, runs 24r and 27s
+
+   =================================  ===============  ===============
+   Figure                             Run 24r          Run 27s
+   =================================  ===============  ===============
+   Worst setup, func and bist (ns)    +0.338           +0.401
+   Worst hold, fast corner (ns)       +0.075           +0.078
+   Standard-cell area (um2)           928,428          952,702
+   Wire length (um)                   4,102,600        4,144,940
+   Power, typical corner (mW)         72.14            72.18
+   Static IR drop, VDD (mV)           7.42             7.42
+   Clock insertion / skew, slow (ns)  2.276 / 0.394    2.249 / 0.332
+   SRAM clock lead, slow (ns)         0.129 to 0.258   0.070 to 0.224
+   Strict antenna check               not run          1 input at 200.9
+   =================================  ===============  ===============
+
+Block bank 5's clock now leads its registers by 0.070 ns, under the plan's
+0.1 ns, and hold at its pins is met.
+
+6 Margin repair, run 28
+-----------------------
+
+On run 27's final database the router's check reads the input of
+``hold14728`` at 197.06 on Metal2, against the deck's 200.9. Run 28 ran
+the slew stage again on run 27's ECO result with ``repair_antennas
+-ratio_margin 10`` after its last detailed route. The repair found no
+violation and inserted no diode, and the final database was equal to run
+27's byte for byte, so the change was not kept.
+
+7 Not met and not run
 ---------------------
 
-The strict check fails on the one input above. The kit's density rules
-were not run, as before.
+The strict check fails on the one input above, which stands in
+``signoff/pending``. A diode beside it by ECO on the routed database has
+not been tried. The kit's density rules were not run, as before.

@@ -11,7 +11,7 @@ SG13G2 at 115 MHz with OpenROAD-flow-scripts.
 
 ![Routed design](runs/topi_ovl_routed.png)
 
-The picture shows the routed block of release 2.0 (run 24s): the north and
+The picture shows the routed block of release 2.0 (run 27): the north and
 south SRAM strips, each with its edge row facing a channel and its inner row
 facing the band, the logic band between them with the search array at the
 west pins, and the clock entry at the south-east corner.
@@ -22,22 +22,22 @@ Release 2.0 is laid out from the RTL of commit 611434e, whose inputs take
 the first beats of a frame on all three streams in one cycle and stop at the
 frame's counted last beat, take a background beat only when the next step
 consumes it, and keep the BIST result's aborted and fail bits through a
-video reset (design review C13, `runs/input-rules.rst`). Its sign-off, run
-24r (`make signoff SIGNOFF_FLAGS=--record` at commit 126c953 on the database
-that a fresh clone of commit 91b761a built with an empty build folder, slew
-stage included), ends with SIGNOFF OPEN. 28 checks pass, among them DRC
-with no marker of the kit's 862 rules and the goals, which hold the first
-background beat at 15 cycles against 16. The one open item is the
-parasitics check's extraction, which splits the routed tie net of spare
-group 51 in two and is listed in `signoff/pending` as a fault of the
-command (`tool:`). Every own check and `make handoff` passed. Run 25, a
-fresh clone with an empty build folder, built the same routed and final
-databases byte for byte, and its `make signoff` at commit c4b01f2 gave the
-same verdict with the record check passed (29 checks) and hand-off views
-equal to run 24r's from a clean tree. Release 2.0 is not signed off. Release 1.1 (run 19)
-remains the signed-off release. It keeps the RTL of commit f3e4051 and
-misses the latency goal that the limits now hold (first background beats 37
-cycles), as `signoff/pending` lists.
+video reset (design review C13, `runs/input-rules.rst`). Its layout has an
+antenna diode beside every SRAM input and every cell input that an SRAM
+output drives (`runs/sram-antennas.rst`). Its sign-off, run 27s (`make
+signoff SIGNOFF_FLAGS=--record` at commit e1998f5 on the database that run
+27 built there), ends with SIGNOFF OPEN. 28 checks pass, among them DRC with no marker of the
+kit's 862 rules and the goals, which hold the first background beat at 15
+cycles against 16. The one open item is the parasitics check's extraction,
+which splits the routed tie net of spare group 51 in two and is listed in
+`signoff/pending` as a fault of the command (`tool:`). `make handoff`
+passed, and every own check but one. The strict antenna check finds no SRAM
+pin or SRAM load over the kit's ratio of 200, and one cell input, of the
+hold buffer `hold14728`, at 200.9, which `signoff/pending` lists as a miss.
+Release 2.0 is not signed off. Release 1.1 (run 19) remains the signed-off
+release. It keeps the RTL of commit f3e4051 and misses the latency goal
+that the limits now hold (first background beats 37 cycles), as
+`signoff/pending` lists.
 
 Release 2.0 (`runs/release-2.0.rst`) is placed and routed anew, from the
 RTL of commit 611434e, with what a metal-only revision could not change. It
@@ -70,7 +70,7 @@ within 200 um of a group's centre, but the nearest spare of one type can be
 up to about 550 um away (specification, section 12.7).
 
 The record that sign-off compares with (`runs/signoff.csv`) holds release
-2.0's figures from run 24r. Each release has its
+2.0's figures from run 27s. Each release has its
 own rows under its own sign-off name (`topi_ovl`, `topi_ovl_1_1`,
 `topi_ovl_1_0`).
 
@@ -84,48 +84,50 @@ by 1,682.10 um (4.502 mm2), with a core of 2,656.32 by 1,659.42 um from
 (10.08, 11.34).
 
 The following table gives the targets and the measured results of release
-2.0, from run 24r and its sign-off command at its default corners and modes
+2.0, from run 27s and its sign-off command at its default corners and modes
 unless a script or another run is named. Earlier runs are listed with
 their commits in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells (synthesis) | about 33,000 | 34,924, inside the sign-off size bounds (2 of 2 items) | run 24r, sign-off size |
-| Frame time, 1080p projection | 1,100,000 cycles | 1,037,306 (61,470 cycles for 1920x64) | run 24r, sign-off bench workload |
-| Background to output latency, every beat of every bench run | 16 cycles | 8 cycles for every beat but the first of a frame, 15 for the first; worst 15 (`bench_max_latency_cycles`, goal passed) | run 24r, sign-off bench and goals |
-| Utilization after scan swap | 54% | 54.3% | run 24r, `make check-floorplan` |
-| Scan chains | 8, lengths within one | 8 of 812 to 813 flops, 6,500 in all, no spare in a chain | run 24r, `make check-floorplan` |
-| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 24r, sign-off frozen and `make lef-compare` |
-| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.338 ns in func and bist (release 1.1: +0.265) | run 24r, sign-off |
-| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.075 ns in func and shift at the fast corner (release 1.1: +0.068) | run 24r, sign-off |
-| ECO's last view against sign-off, worst setup | aim 0.03 ns | +0.338 against +0.338 ns; hold +0.095 against +0.075 ns | run 24s, `5_5_slew.log`, and run 24r, sign-off |
-| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.276 / 0.394, typical 1.521 / 0.268, fast 1.098 / 0.193 ns (release 1.1: slow 2.212 / 0.344) | run 24r, `scripts/clock_tree.sh` |
-| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.276 / 0.394, typical 1.521 / 0.268, fast 1.098 / 0.193 ns; ring registers 2.023 to 2.272 ns slow | run 24r, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
-| Clock tree stage estimate against the routed tree | 0.1 ns | latest register +0.018 ns, earliest +0.064 ns at the slow corner | run 24r, `scripts/clock_estimate.sh` |
-| SRAM clock lead over the registers | 0.1 to 0.3 ns | 0.129 to 0.258 ns at the slow corner, block bank 5 at 0.129 ns | run 24r, `scripts/clock_tree.sh` |
-| Clock-pin slew, typical corner | 150 ps | within the limit (sign-off clocks, 30 of 30 items) | run 24r, sign-off |
-| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.9 um; every input tied in its group, every output open | run 24r, `make spare-check` |
-| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 24r, `make port-buffers` |
-| Static IR drop at virus power | 1.6% | 0.62% (7.42 mV on VDD) | run 24r, sign-off |
-| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.57 / 10.94 mV, VSS 10.88 / 8.83 / 7.60 mV | run 24r, `scripts/ir_maps.sh` |
-| Virus / workload standard-cell power | at least 1.3 | 1.331 on the final netlist (69.31 / 52.06 mW) | run 24r, `scripts/power_ratio.sh` |
-| Virus length | under 50,000 cycles | 46,663 | run 24r, `scripts/power_ratio.sh` |
-| BIST power | under the virus's | 47.89 mW against 73.84 mW | run 24r, `scripts/power_ratio.sh` |
-| Coverage, lines / branches | 90% | 99.8% / 99.5% with every bench; 99.8% / 99.3% by the design's bench alone | run 24r, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 18 with the fault bench; 27 (90%) and 17 (85%) by the design's bench alone, as counted at a release | run 24r, sign-off |
-| Gate-level bench runs | all | 22 of 22 | run 24r, sign-off gatesim |
-| RTL against the netlist, equivalence | pass | pass, pass | run 24r, sign-off |
-| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 to 813 flops, every position, one capture edge and the unload without error | run 24r, `scripts/scan_shift.sh` |
-| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 24r, `scripts/reset_x.sh` |
-| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 24r, `scripts/bist_netlist.sh` |
-| Random memories after BIST and reset | model matched | 4 of 4 runs | run 24r, `scripts/state_fill.sh` |
-| Routing | clean | clean, no open or short | run 24r, sign-off |
-| Parasitics | every loaded net | all but `spare_51_low`, which the extraction's wire ordering splits (open, `tool:` row in `signoff/pending`) | run 24r, sign-off |
-| LVS | clean | clean | run 24r, sign-off |
-| Antennas | clean | clean | run 24r, sign-off |
-| Electrical limits | none over | none over at any corner (two nets over slew before the slew stage, run 24) | run 24r, sign-off |
-| DRC | clean | 0 markers of the kit's 862 rules, extra rules included; the density rules were not run | run 24r, sign-off |
-| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner; LEF pins, shapes and size equal to release 1.1's | run 24r, `make handoff` |
+| Logic cells (synthesis) | about 33,000 | 34,924, inside the sign-off size bounds (2 of 2 items) | run 27s, sign-off size |
+| Frame time, 1080p projection | 1,100,000 cycles | 1,037,306 (61,470 cycles for 1920x64) | run 27s, sign-off bench workload |
+| Background to output latency, every beat of every bench run | 16 cycles | 8 cycles for every beat but the first of a frame, 15 for the first; worst 15 (`bench_max_latency_cycles`, goal passed) | run 27s, sign-off bench and goals |
+| Utilization after scan swap | 54% | 54.3% | run 27s, `make check-floorplan` |
+| Scan chains | 8, lengths within one | 8 of 812 to 813 flops, 6,500 in all, no spare in a chain | run 27s, `make check-floorplan` |
+| Pins and outline of release 1.1 | unchanged | ports, pins, pin order and outline: 0 changes; LEF pins, shapes and size equal | run 27s, sign-off frozen and `make lef-compare` |
+| Setup, every mode, slow corner | 0 (release 2.0 aim: +0.265 ns) | +0.401 ns in func and bist (release 1.1: +0.265) | run 27s, sign-off |
+| Hold, every mode and corner | 0 (aim: +0.068 ns) | +0.078 ns in func and shift at the fast corner (release 1.1: +0.068) | run 27s, sign-off |
+| ECO's last view against sign-off, worst setup | aim 0.03 ns | +0.401 against +0.401 ns; hold +0.101 against +0.078 ns | run 27, `5_5_slew.log`, and run 27s, sign-off |
+| Clock insertion / skew, every sink | 3.0 / 0.6 ns | slow 2.249 / 0.332, typical 1.499 / 0.222, fast 1.085 / 0.163 ns (release 1.1: slow 2.212 / 0.344) | run 27s, `scripts/clock_tree.sh` |
+| Clock insertion / skew in shift, ring registers included | 3.0 / 0.6 ns (aim 0.5 ns slow) | slow 2.257 / 0.340, typical 1.499 / 0.222, fast 1.085 / 0.163 ns; ring registers 2.011 to 2.257 ns slow | run 27s, `scripts/clock_tree.sh` with `constraints/shift.sdc` |
+| Clock tree stage estimate against the routed tree | 0.1 ns | latest register +0.047 ns, earliest +0.065 ns at the slow corner | run 27s, `scripts/clock_estimate.sh` |
+| SRAM clock lead over the registers | 0.1 to 0.3 ns | 0.070 to 0.224 ns at the slow corner; block bank 5 at 0.070 ns, under the aim | run 27s, `scripts/clock_tree.sh` |
+| Clock-pin slew, typical corner | 150 ps | within the limit (sign-off clocks, 30 of 30 items) | run 27s, sign-off |
+| Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.9 um; every input tied in its group, every output open | run 27s, `make spare-check` |
+| Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 27s, `make port-buffers` |
+| Static IR drop at virus power | 1.6% | 0.62% (7.42 mV on VDD) | run 27s, sign-off |
+| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.62 / 10.80 mV, VSS 10.69 / 8.65 / 7.67 mV | run 27s, `scripts/ir_maps.sh` |
+| Virus / workload standard-cell power | at least 1.3 | 1.331 on the final netlist (69.34 / 52.08 mW) | run 27s, `scripts/power_ratio.sh` |
+| Virus length | under 50,000 cycles | 46,663 | run 27s, `scripts/power_ratio.sh` |
+| BIST power | under the virus's | 48.16 mW against 73.87 mW | run 27s, `scripts/power_ratio.sh` |
+| Coverage, lines / branches | 90% | 99.8% / 99.5% with every bench; 99.8% / 99.3% by the design's bench alone | run 27s, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 18 with the fault bench; 27 (90%) and 17 (85%) by the design's bench alone, as counted at a release | run 27s, sign-off |
+| Gate-level bench runs | all | 22 of 22 | run 27s, sign-off gatesim |
+| RTL against the netlist, equivalence | pass | pass, pass | run 27s, sign-off |
+| Scan shift through every chain | every chain, every position | 8 of 8 chains of 812 to 813 flops, every position, one capture edge and the unload without error | run 27s, `scripts/scan_shift.sh` |
+| Four-state reset, no unknown control output | none unknown | 9 control outputs known | run 27s, `scripts/reset_x.sh` |
+| BIST from the TAP on the final netlist | pass, each fault found | pass: no fail with good memories, and a stuck bit and a bridge in each of the 11 memories each found alone | run 27s, `scripts/bist_netlist.sh` |
+| Random memories after BIST and reset | model matched | 4 of 4 runs | run 27s, `scripts/state_fill.sh` |
+| Routing | clean | clean, no open or short | run 27s, sign-off |
+| Parasitics | every loaded net | all but `spare_51_low`, which the extraction's wire ordering splits (open, `tool:` row in `signoff/pending`) | run 27s, sign-off |
+| LVS | clean | clean | run 27s, sign-off |
+| Antennas | clean | clean | run 27s, sign-off |
+| SRAM antenna diodes | one per SRAM input and SRAM load, within 70 um | 3,824 of 3,824 pins, 4,152 diodes in all | run 27s, `make block-diodes` |
+| Antennas on the GDS, SRAM metal and gates included (strict deck) | below 200 | no SRAM pin or SRAM load over; one cell input, A of `hold14728`, at 200.9 from Metal2 up (miss, `signoff/pending`) | run 27s, `make antenna-strict` |
+| Electrical limits | none over | none over at any corner, none before the slew stage either | run 27s, sign-off |
+| DRC | clean | 0 markers of the kit's 862 rules, extra rules included; the density rules were not run | run 27s, sign-off |
+| Hand-off views against the timer | 20 ps | every arc within 1 ps at every corner; LEF pins, shapes and size equal to release 1.1's | run 27s, `make handoff` |
 
 Runs are listed in `runs/runs.rst` with a record of each.
 
@@ -138,10 +140,16 @@ keeps the sources gap-free over each frame's lead.
 Weaknesses of release 2.0: it is not signed off while the command's
 extraction splits `spare_51_low`; fanout repair still builds trees of
 `sg13g2_buf_2`, which the 0.30 ns repair margin sizes only on paths within
-it, and the ECO's first round read -0.404 ns on such a tree at clock gate
-enables behind `pipe_en` before its repair; the ECO's rounds time new nets
-on placement estimates, so hold read +0.095 ns in the ECO's last view and
-+0.075 ns at sign-off, 20 ps apart against the 15 ps that its floors allow;
+it, and in run 24 the ECO's first round read -0.404 ns on such a tree at
+clock gate enables behind `pipe_en` before its repair; the ECO's rounds
+time new nets on placement estimates, so hold read +0.101 ns in the ECO's
+last view and +0.078 ns at sign-off, 23 ps apart against the 15 ps that its
+floors allow; with the diodes in place, block bank 5's clock leads its
+registers by 0.070 ns at the slow corner (0.129 ns in run 24r), under the
+plan's 0.1 ns, though hold at its pins is met; one cell input, of
+`hold14728`, reads 200.9 in the strict antenna check against the kit's 200,
+where the router's check reads 197.1 on Metal2, and an antenna repair to a
+10% margin at the end of the slew stage found nothing to repair (run 28);
 the fetch inputs' port buffers on the west edge set the worst VDD drop of
 the virus run (18.88 mV at 1.25 times the power, against 24 mV); the
 nearest spare of one type can be about 550 um away; the clock port buffer
