@@ -13,9 +13,9 @@ own IEEE 1149.1 test access port, eight scan chains and a memory BIST engine. Th
 and registers are given in the Topi-OVL Specification and the Topi-OVL Interface.
 
 The block is one flat hard macro in IHP SG13G2 of 2,676.48 by 1,682.10 um. It uses Metal1 to
-Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0 of run 24, laid out from
-the RTL of commit 611434e in a clean checkout with an empty build folder, and checked by
-``make signoff`` in run 24r, which leaves one item open on a fault of the command (section 10). Its
+Metal5 and TopMetal1, and the chip owns TopMetal2. This is release 2.0 of run 27, laid out from
+the RTL of commit 611434e with an antenna diode at every SRAM pin and SRAM load, and checked by
+``make signoff`` in run 27s, which leaves one item open on a fault of the command (section 10). Its
 input rules (Topi-OVL Interface, section 3) differ at the ports from those of releases 1.0 and
 1.1, which keep the RTL of commit f3e4051.
 
@@ -29,7 +29,9 @@ chip is listed in section 1.1. Releases 1.0 and 1.1 remain described in their re
 ----------------------------
 
 Release 2.0 adds 368 spare cells in 69 fixed groups for later changes in metal (Topi-OVL
-Specification, section 12.7), and one fixed buffer beside every signal pin (section 12.6). Every
+Specification, section 12.7), one fixed buffer beside every signal pin (section 12.6), and an
+antenna diode beside every SRAM input and every cell input that an SRAM output drives (section
+12.8). Every
 data input drives one ``sg13g2_buf_4`` and every data output, ``scan_out`` included, is driven by
 one, so the load and drive that the chip sees at every data pin are those of one
 ``sg13g2_buf_4``. The clock pins meet one ``sg13g2_buf_16``. The chip's view of the block changes
@@ -38,34 +40,34 @@ in its timing alone:
 Table 1 compares the Liberty views of the two releases, as ``scripts/liberty_arcs.py`` lists
 them, grouped by interface. Each figure is the range over the group's ports of the worst value of
 each table (rise and fall). Release 1.1's views are those of run 22b and release 2.0's those of run
-24s.
+27s.
 
 .. table:: Table 1. Liberty arcs, release 2.0 against release 1.1, slow corner (ns)
 
    =======================  ===============  ================  =================
    Ports                    Arc              Release 1.1       Release 2.0
    =======================  ===============  ================  =================
-   clk_video                earliest tree    1.903 to 1.907    1.917 to 1.930
-   clk_video                latest tree      2.202 to 2.257    2.286 to 2.325
-   clk_ring                 earliest tree    0.788 to 0.811    0.812 to 0.859
-   tck                      latest tree      0.965 to 1.073    1.161 to 1.229
-   Fetch inputs (126)       setup            -1.089 to -0.658  -1.142 to +0.712
-   Fetch inputs             hold             1.041 to 1.332    0.886 to 1.650
-   Background inputs (63)   setup            -1.040 to -0.570  -1.498 to +1.376
-   m_out_tready             setup            0.567 to 0.605    0.263 to 0.339
-   Stream outputs (63)      clock-to-output  3.812 to 4.756    3.908 to 5.374
-   Ready outputs (3)        clock-to-output  3.755 to 4.163    4.378 to 4.850
-   Ring inputs (17)         setup            0.706 to 1.570    0.241 to 1.030
-   Ring outputs (17)        clock-to-output  2.943 to 3.451    2.723 to 3.473
-   scan_out (8)             clock-to-output  3.980 to 5.394    4.332 to 5.265
-   TAP inputs (2)           setup            0.497 to 0.706    0.088 to 1.541
+   clk_video                earliest tree    1.903 to 1.907    1.951 to 1.963
+   clk_video                latest tree      2.202 to 2.257    2.259 to 2.296
+   clk_ring                 earliest tree    0.788 to 0.811    0.815 to 0.861
+   tck                      latest tree      0.965 to 1.073    0.976 to 1.043
+   Fetch inputs (126)       setup            -1.089 to -0.658  -1.130 to +0.683
+   Fetch inputs             hold             1.041 to 1.332    0.962 to 1.643
+   Background inputs (63)   setup            -1.040 to -0.570  -1.493 to +1.347
+   m_out_tready             setup            0.567 to 0.605    0.234 to 0.420
+   Stream outputs (63)      clock-to-output  3.812 to 4.756    3.933 to 5.391
+   Ready outputs (3)        clock-to-output  3.755 to 4.163    4.436 to 5.032
+   Ring inputs (17)         setup            0.706 to 1.570    0.251 to 1.017
+   Ring outputs (17)        clock-to-output  2.943 to 3.451    2.724 to 3.474
+   scan_out (8)             clock-to-output  3.980 to 5.394    4.290 to 5.341
+   TAP inputs (2)           setup            0.497 to 0.706    0.203 to 1.461
    =======================  ===============  ================  =================
 
 The ``clk_video`` tree of release 2.0 starts behind the port buffer, and its latest sink arrives
-about 0.07 ns later than in release 1.1 at the slow corner. The motion interpolator, which shares
+about 0.04 ns later than in release 1.1 at the slow corner. The motion interpolator, which shares
 the tree, must be balanced against release 2.0's figures. The stream ``tvalid`` inputs now reach
 the inputs' ``tready`` registers within the cycle (Topi-OVL Interface, section 3), so their setup
-is the largest of each stream group: up to +0.712 ns on the fetch inputs and +1.376 ns on the
+is the largest of each stream group: up to +0.683 ns on the fetch inputs and +1.347 ns on the
 background input, inside the budgets of Table 2. Every budget of the specification is still met in
 every mode at every corner inside the block (section 10). The full listings at each corner are made
 by running the script on the views.
@@ -189,24 +191,24 @@ check must fail, and it did. For shift, Table 4 also gives the range of the ring
    21      slow      2.171     2.427     0.513     2.133 to 2.387   release 2.0, first build, shift
    21      typical   1.442     1.656     0.387     1.389 to 1.559
    21      fast      1.035     1.220     0.308     0.988 to 1.106
-   24s     slow      2.140     2.276     0.394     --               release 2.0, func
-   24s     typical   1.421     1.521     0.268     --
-   24s     fast      1.020     1.098     0.193     --
-   24s     slow      2.141     2.276     0.394     2.023 to 2.272   release 2.0, shift
-   24s     typical   1.421     1.521     0.268     1.319 to 1.478
-   24s     fast      1.019     1.098     0.193     0.938 to 1.046
+   27s     slow      2.141     2.249     0.332     --               release 2.0, func
+   27s     typical   1.423     1.499     0.222     --
+   27s     fast      1.022     1.085     0.163     --
+   27s     slow      2.142     2.257     0.340     2.011 to 2.257   release 2.0, shift
+   27s     typical   1.423     1.499     0.222     1.310 to 1.469
+   27s     fast      1.021     1.085     0.163     0.930 to 1.040
    ======  ========  ========  ========  ========  ===============  ======================================
 
 Release 2.0 builds the same tree behind the ``clk_video`` port buffer, sizes the ring registers'
 shift feed on it (12 buffers) and places the six region buffers beyond an SRAM row in the row's
-gaps (Topi-OVL Specification, section 12.5). In func its latest sinks are registers of
-``u_blend`` and ``u_vector_select`` (2.276 ns at the slow corner), its register mean is 2.140 ns
-and its skew 0.394 ns. In shift the ring registers arrive at 2.023 to 2.272 ns at the slow corner,
-within the range of the other sinks, and the skew of the mode stays 0.394 ns. The SRAM clock pins
-lead the register mean by 0.129 to 0.258 ns at the slow corner, inside the planned 0.1 to 0.3 ns,
-with block bank 5 at the lower end. The first build of release 2.0 (run 21) had 0.513 ns of skew
-and two SRAMs outside that lead, because six trunk nets were routed round the ends of the SRAM
-rows. The rest of this section describes release 1.1.
+gaps (Topi-OVL Specification, section 12.5). In func its latest sinks are registers of ``u_blend``
+and ``u_vector_select`` (2.249 ns at the slow corner), its register mean is 2.141 ns and its skew
+0.332 ns. In shift the ring registers arrive at 2.011 to 2.257 ns at the slow corner, and the skew
+of the mode is 0.340 ns. The SRAM clock pins lead the register mean by 0.070 to 0.224 ns at the
+slow corner. Block bank 5, at 0.070 ns, is under the planned 0.1 ns, though hold at its pins is
+met, and it led by 0.129 ns before the SRAM antenna diodes were added (run 24s). The first build of
+release 2.0 (run 21) had 0.513 ns of skew and two SRAMs outside that lead, because six trunk nets
+were routed round the ends of the SRAM rows. The rest of this section describes release 1.1.
 
 In func the ring registers are clocked by ``clk_ring`` and are not sinks of the tree. Release 1.1
 changes the func tree only through the 117 wide-rule clock nets, and its latest arrival is 23 to
@@ -230,49 +232,49 @@ The block has one supply (VDD, 1.2 V) and one ground (VSS). The SRAM array suppl
 inside the block. Each rail is fed only at five TopMetal1 pads of 10 by 10 um at the die edge,
 three on the north edge and two on the south edge, each on the end of one of the block's TopMetal1
 straps. The chip connects its TopMetal2 grid to these pads, and nothing of the block is on
-TopMetal2. The pads and their currents in the virus run of release 2.0 (run 24s) are given in
+TopMetal2. The pads and their currents in the virus run of release 2.0 (run 27s) are given in
 Table 5.
 
-.. table:: Table 5. Supply taps, release 2.0 (run 24s), virus run at the typical corner
+.. table:: Table 5. Supply taps, release 2.0 (run 27s), virus run at the typical corner
 
    ====  ======  =========  =========  ==========  =====
    Rail  Edge    x (um)     y (um)     Current     Share
    ====  ======  =========  =========  ==========  =====
    VDD   north      480.08   1,677.10    17.92 mA  29.1%
    VDD   north    1,380.08   1,677.10    13.59 mA  22.1%
-   VDD   north    2,280.08   1,677.10     8.30 mA  13.5%
+   VDD   north    2,280.08   1,677.10     8.32 mA  13.5%
    VDD   south      680.08       5.00     9.35 mA  15.2%
-   VDD   south    1,980.08       5.00    12.37 mA  20.1%
-   VSS   north      430.08   1,677.10    18.19 mA  29.6%
+   VDD   south    1,980.08       5.00    12.38 mA  20.1%
+   VSS   north      430.08   1,677.10    18.20 mA  29.6%
    VSS   north    1,330.08   1,677.10    14.16 mA  23.0%
-   VSS   north    2,230.08   1,677.10     7.41 mA  12.0%
+   VSS   north    2,230.08   1,677.10     7.42 mA  12.1%
    VSS   south      630.08       5.00    10.90 mA  17.7%
-   VSS   south    2,030.08       5.00    10.88 mA  17.7%
+   VSS   south    2,030.08       5.00    10.89 mA  17.7%
    ====  ======  =========  =========  ==========  =====
 
 The coordinates are the centres of the pads, with the origin at the lower-left corner of the die.
-The five currents of each rail add up to 61.53 mA (VDD) and 61.54 mA (VSS), the run's 73.84 mW
+The five currents of each rail add up to 61.56 mA (VDD) and 61.57 mA (VSS), the run's 73.88 mW
 over 1.2 V. The north-west tap carries the most, as it is nearest to the search array and the
-fetch inputs. At 1.25 times the virus power the north-west taps carry 22.4 mA (VDD) and 22.7 mA
+fetch inputs. At 1.25 times the virus power the north-west taps carry 22.4 mA (VDD) and 22.8 mA
 (VSS), and the chip's grid and its TopMetal2 vias must be sized for that.
 
 The specification's limit for static IR drop is 24 mV on each rail at 1.25 times the virus power.
 It covers the block's grid from the TopMetal1 pads down, and the drop in the chip's grid adds to
-it. The drops of release 2.0 (run 24s) are given in Table 6. They are solved at each run's own
+it. The drops of release 2.0 (run 27s) are given in Table 6. They are solved at each run's own
 power with the pads held at the supply, and scaled by 1.25. The IR-map script draws the maps into
-``build/ir``, and ``runs/ir`` keeps those of run 24s.
+``build/ir``, and ``runs/ir`` keeps those of run 27s.
 
-.. table:: Table 6. Static IR drop, release 2.0 (run 24s), typical corner
+.. table:: Table 6. Static IR drop, release 2.0 (run 27s), typical corner
 
    ========  ====  =========  ========  ============  ===================
    Run       Rail  Power      Drop      Drop x1.25    Worst point (um)
    ========  ====  =========  ========  ============  ===================
-   virus     VDD   73.837 mW  15.10 mV  18.88 mV      (12.0, 869.9)
-   virus     VSS   73.837 mW  8.70 mV   10.88 mV      (678.7, 835.4)
-   workload  VDD   56.614 mW  10.86 mV  13.57 mV      (19.2, 869.4)
-   workload  VSS   56.614 mW  7.07 mV   8.83 mV       (678.7, 835.4)
-   BIST      VDD   47.902 mW  8.75 mV   10.94 mV      (12.0, 476.3)
-   BIST      VSS   47.902 mW  6.08 mV   7.60 mV       (1,775.5, 1,281.4)
+   virus     VDD   73.878 mW  15.09 mV  18.87 mV      (12.0, 869.9)
+   virus     VSS   73.878 mW  8.55 mV   10.69 mV      (678.7, 835.4)
+   workload  VDD   56.640 mW  10.86 mV  13.57 mV      (24.7, 869.7)
+   workload  VSS   56.640 mW  6.92 mV   8.65 mV       (678.7, 835.4)
+   BIST      VDD   48.266 mW  8.64 mV   10.80 mV      (12.0, 476.3)
+   BIST      VSS   48.266 mW  6.13 mV   7.67 mV       (1,775.5, 1,281.4)
    ========  ====  =========  ========  ============  ===================
 
 In the virus and workload runs the worst VDD point is at the west edge, among the fixed input
@@ -411,7 +413,10 @@ The pins are tied as the datasheet recommends and as Table 9 lists.
    VDDARRAY            Joined to VDD
    ==================  ============================================================
 
-The masks are constants and have no hold check. A BIST read that fails in an unused column also
+Every SRAM input and every cell input that an SRAM output drives has an ``sg13g2_antennanp`` of its
+own within 70 um on its net, 4,152 diodes for 3,824 pins in run 27s, because the kit's antenna
+rule counts the metal and gates inside the macros, which the router's antenna check does not see
+(Topi-OVL Specification, section 12.8). The masks are constants and have no hold check. A BIST read that fails in an unused column also
 marks its memory failed. All timing of the block uses the kit's Liberty views of these macros, and
 the kit's fast SRAM view is characterized at -55 C where the standard cells are at -40 C.
 
@@ -513,8 +518,8 @@ All three SPEF files are extracted with the kit's OpenRCX rules, which are nomin
 and fast files scale every capacitance by 1.12 and 0.88, as the block's sign-off does, and keep
 the nominal resistance. Via resistance is the technology LEF's (20 ohm for Via1 to Via4, 4 ohm
 for TopVia1). The typical file is the same extraction that the flow writes as its final SPEF.
-The SPEF names the pins of the antenna diodes (271 in run 18's netlist, and the same in release 1.1,
-which adds and removes no cell), which is why the netlist keeps them.
+The SPEF names the pins of the antenna diodes (4,360 in the netlist of release 2.0, 4,152 of them
+at the SRAM pins and loads, and 271 in release 1.1), which is why the netlist keeps them.
 
 9.5 Constraints
 ---------------
@@ -634,7 +639,9 @@ layout that sign-off checks, and the LEF was not tried with a router at the chip
 and BIST constraints are handed over without a timing model. The GDS and SPEF with fixed dates
 have been read by KLayout and OpenSTA only, and the pin references have not yet been used on a
 database of release 2.0. Sign-off's DRC does not run the kit's density rules, and the GDS holds no
-metal or active fill, so density is left to the chip.
+metal or active fill, so density is left to the chip. The kit's antenna rules with the SRAMs' metal
+and gates run in the project's strict antenna check, which finds one cell input at a ratio of
+200.9 against 200 (Table 15).
 
 10 Sign-off Status
 ==================
@@ -647,21 +654,18 @@ off under a name of its own (``topi_ovl``, ``topi_ovl_1_1`` and ``topi_ovl_1_0``
 has its own figures in the record. Release 1.1 stays signed off by run 19, and again at commit
 3e51e73 (run 22b).
 
-Release 2.0 is checked by run 24r, ``make signoff SIGNOFF_FLAGS=--record`` at commit 126c953 on
-the database that a fresh clone of commit 91b761a built with an empty build folder. The command
-ends with SIGNOFF OPEN: 28 checks pass, and ``parasitics`` is open on one item, the routed tie net
+Release 2.0 is checked by run 27s, ``make signoff SIGNOFF_FLAGS=--record`` at commit e1998f5 on
+the database that run 27 built there. The command ends with SIGNOFF OPEN: 28 checks pass, and ``parasitics`` is open on one item, the routed tie net
 ``spare_51_low`` of spare group 51, which the extraction's wire ordering leaves in two pieces,
 although the wire is joined, the same command's routing check finds no open on it and LVS passes.
 The item stands in ``signoff/pending`` as a fault of the command, with the spare check's ties
 standing in. So the release is not signed off, and the release bars allow nothing open. Levels,
 faults and rebuilt views have nothing to judge in this configuration, the lock check found nothing
 to compare in the run's clone, and a run with ``--record`` writes the record instead of comparing
-it. Run 25, a fresh clone with an empty build folder, built the same routed
-and final databases byte for byte, and its ``make signoff`` at commit c4b01f2 gave the same
-verdict with the record check passed, 21 of 21 items. The checks of run 24r are given in
-Table 14.
+it. The layout before the SRAM antenna diodes had the same verdict (run 24r), and a fresh clone
+built it again byte for byte (run 25). The checks of run 27s are given in Table 14.
 
-.. table:: Table 14. Sign-off state, release 2.0 (run 24r)
+.. table:: Table 14. Sign-off state, release 2.0 (run 27s)
 
    ===================================  ========  ==========================================================
    Check                                State     Figure
@@ -671,9 +675,9 @@ Table 14.
    Coverage, mutants                    pass      30 of 30 and 18 of 20 mutants (27 and 17 by the design's
                                                   bench alone, as counted at a release)
    Clock-domain crossings               pass
-   Setup and hold                       pass      +0.338 ns setup, +0.075 ns hold, every mode and corner
+   Setup and hold                       pass      +0.401 ns setup, +0.078 ns hold, every mode and corner
    Static IR drop (sign-off)            pass      7.42 mV (0.62%) on VDD
-   Antennas                             pass      no net over a rule
+   Antennas                             pass      no net over a rule in the router's view of the macros
    DRC                                  pass      no marker of the kit's 862 rules, extra rules included;
                                                   density rules not run
    Routing, LVS                         pass      no open, short or rule marker, and the layout matches the
@@ -684,21 +688,22 @@ Table 14.
    Frozen against release 1.1           pass      ports, pins, pin order and outline unchanged
    Goals                                pass      first background beat 15 cycles (at most 16), 1080p frame
                                                   1,037,306 cycles, die area and aspect 1.591
-   Figures against the record           written   19 figures of this run written to ``runs/signoff.csv``;
-                                                  run 25 within 2% of them (21 of 21 items)
-   Clock insertion and skew             pass      2.276 / 0.394 ns in func and in shift, slow corner
+   Figures against the record           written   19 figures of this run written to ``runs/signoff.csv``,
+                                                  not compared
+   Clock insertion and skew             pass      2.249 / 0.332 ns in func, 2.257 / 0.340 ns in shift, slow
+                                                  corner
    Virus to workload power ratio        pass      1.331 on the final netlist, at least 1.3
    Hand-off views (``make handoff``)    pass      every arc within 1 ps of the timer at the three corners,
                                                   LEF pins, shapes and size equal to release 1.1's
    ===================================  ========  ==========================================================
 
 The last three rows come from the project's own checks and the hand-off target. Against release
-1.1, setup rose from +0.265 ns to +0.338 ns and hold from +0.068 ns to +0.075 ns.
+1.1, setup rose from +0.265 ns to +0.401 ns and hold from +0.068 ns to +0.078 ns.
 
-The project's own checks on the final netlist and database of release 2.0 in run 24r are given in
-Table 15. Every one passed.
+The project's own checks on the final netlist and database of release 2.0 in run 27s are given in
+Table 15. Every one passed but the strict antenna check, which stands in ``signoff/pending``.
 
-.. table:: Table 15. Own checks, release 2.0 (run 24r)
+.. table:: Table 15. Own checks, release 2.0 (run 27s)
 
    ==========================  ========  ========================================================================
    Check                       State     Figure
@@ -707,17 +712,22 @@ Table 15. Every one passed.
    BIST from the TAP           pass      a stuck bit and a bridge in each of the 11 memories, each reported alone
    IR maps                     pass      18.88 mV at most at 1.25 times the power (virus, VDD)
    Power ratio                 pass      1.331 on standard cells, virus run of 46,663 cycles
-   Clock tree                  pass      2.276 / 0.394 ns slow, 1.521 / 0.268 ns typical, 1.098 / 0.193 ns fast
-   Clock tree in shift         pass      2.276 / 0.394 ns slow, 1.521 / 0.268 ns typical, 1.098 / 0.193 ns fast
+   Clock tree                  pass      2.249 / 0.332 ns slow, 1.499 / 0.222 ns typical, 1.085 / 0.163 ns fast
+   Clock tree in shift         pass      2.257 / 0.340 ns slow, 1.499 / 0.222 ns typical, 1.085 / 0.163 ns fast
    Port buffers                pass      one buffer within 15.5 um of each pin, at the floorplan's cell and place
    Port buffers, two faults    pass      fails as required with one buffer moved 100 um and with one resized
    Spare cells                 pass      368 in 69 groups, every cell within 196.9 um, ties and supplies whole
    Spare cells, two faults     pass      fails as required with one input open and with one group removed
-   Clock estimate              pass      +0.018 ns latest and +0.064 ns earliest register against the routed tree
+   Clock estimate              pass      +0.047 ns latest and +0.065 ns earliest register against the routed tree
    Clock estimate, old values  pass      fails as required with release 1.x's clock wire values
    Reset to known outputs      pass      no control output unknown after reset
    Random memory state         pass      4 runs from random SRAM contents
    Floorplan and scan          pass      13 of 13 items
+   SRAM antenna diodes         pass      3,824 of 3,824 SRAM pins and loads with a diode within 70 um
+   SRAM diodes, one fault      pass      fails as required with one pin's diodes removed
+   Strict antennas, fault      pass      fails as required on an SRAM input with a long wire, and passes once a
+                                         diode joins it
+   Strict antennas             fail      no SRAM pin or load over 200; A of ``hold14728`` at 200.9 from Metal2 up
    ==========================  ========  ========================================================================
 
 The clock-tree figures are the latest arrival and the skew. The checks with a fault pass only when

@@ -39,7 +39,7 @@ at commit f3e4051, which holds them and the fix of review finding F4. Changes af
 flow, to the ECO stage on the routed database or, where a change of function is asked for, to a
 patch that the ECO applies to a copy, so that the frozen RTL still rebuilds its database. Change C13
 of the design review, the input rules of section 8.1 and the BIST result, changed the RTL once more
-at commit 611434e, from which release 2.0 is laid out (run 24). Releases 1.0 and 1.1 keep the RTL of
+at commit 611434e, from which release 2.0 is laid out (run 27). Releases 1.0 and 1.1 keep the RTL of
 commit f3e4051. The outline fixed at freeze is 2,676.48
 by 1,682.10 um (4.502 mm\ :sup:`2`), with the core from (10.08, 11.34) to (2,666.40, 1,670.76) um.
 
@@ -1461,8 +1461,10 @@ the design.
 -----------
 
 The RTL of release 2.0 is that of commit 611434e, and releases 1.0 and 1.1 keep that of commit
-f3e4051 (section 1). Release 2.0 is laid out from it in run 24. Its sign-off, run 24r, ends with
-SIGNOFF OPEN. Every check but parasitics passes or has nothing to judge, DRC and the goals
-included. Parasitics stays open on a fault of the extraction (a ``tool:`` row of the pending
-list), so the release is not signed off. The runs and their figures are kept in the project's runs
-table, and the README gives the targets against the measured results of run 24r.
+f3e4051 (section 1). Release 2.0 is laid out from it in run 27, with the SRAM antenna diodes of
+section 12.8. Its sign-off, run 27s, ends with SIGNOFF OPEN. Every check but parasitics passes or
+has nothing to judge, DRC and the goals included. Parasitics stays open on a fault of the
+extraction (a ``tool:`` row of the pending list), so the release is not signed off. Of the project
+checks, the strict antenna check fails on one cell input at a ratio of 200.9, which the pending
+list holds. The runs and their figures are kept in the project's runs table, and the README gives
+the targets against the measured results of run 27s.

@@ -107,7 +107,7 @@ their commits in `runs/runs.rst`.
 | Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.9 um; every input tied in its group, every output open | run 27s, `make spare-check` |
 | Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 27s, `make port-buffers` |
 | Static IR drop at virus power | 1.6% | 0.62% (7.42 mV on VDD) | run 27s, sign-off |
-| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.62 / 10.80 mV, VSS 10.69 / 8.65 / 7.67 mV | run 27s, `scripts/ir_maps.sh` |
+| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.57 / 10.80 mV, VSS 10.69 / 8.65 / 7.67 mV | run 27s, `scripts/ir_maps.sh` |
 | Virus / workload standard-cell power | at least 1.3 | 1.331 on the final netlist (69.34 / 52.08 mW) | run 27s, `scripts/power_ratio.sh` |
 | Virus length | under 50,000 cycles | 46,663 | run 27s, `scripts/power_ratio.sh` |
 | BIST power | under the virus's | 48.16 mW against 73.87 mW | run 27s, `scripts/power_ratio.sh` |
