@@ -107,7 +107,7 @@ their commits in `runs/runs.rst`.
 | Spare cells | about 350 in groups, every cell within 200 um | 368 in 69 groups; farthest cell 196.9 um; every input tied in its group, every output open | run 27s, `make spare-check` |
 | Port buffers | one fixed buffer per pin, within 50 um | inputs 15.5 um, outputs 12.7 um at most, each at the floorplan's cell and place | run 27s, `make port-buffers` |
 | Static IR drop at virus power | 1.6% | 0.62% (7.42 mV on VDD) | run 27s, sign-off |
-| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.57 / 10.80 mV, VSS 10.69 / 8.65 / 7.67 mV | run 27s, `scripts/ir_maps.sh` |
+| IR maps, virus / workload / BIST at 1.25 times the power | 24 mV | VDD 18.88 / 13.62 / 10.80 mV, VSS 10.69 / 8.65 / 7.67 mV | run 27s, `scripts/ir_maps.sh` |
 | Virus / workload standard-cell power | at least 1.3 | 1.331 on the final netlist (69.34 / 52.08 mW) | run 27s, `scripts/power_ratio.sh` |
 | Virus length | under 50,000 cycles | 46,663 | run 27s, `scripts/power_ratio.sh` |
 | BIST power | under the virus's | 48.16 mW against 73.87 mW | run 27s, `scripts/power_ratio.sh` |
@@ -187,7 +187,7 @@ Verilator, Icarus Verilog 13, Yosys, OpenROAD with OpenROAD-flow-scripts in
 | `make check-floorplan-fault` | the same check on a flipped macro and a wrong layer, which must fail |
 | `make layout-image` | the picture above, from the routed database |
 | `make state-fill` | bench runs with random memories after BIST and at the video reset (`scripts/state_fill.sh`) |
-| `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`, the port buffers, the spares and the clock estimate each with its fault |
+| `make checks` | the project's own checks on the release's final netlist and database, listed in `build/checks/summary.txt`, the port buffers, the spares, the clock estimate, the SRAM diodes and the strict antenna check each with its fault |
 | `make port-buffers`, `port-buffers-fault` | one fixed buffer within 50 um of every signal pin of release 2.0, at the floorplan's cell and place (`scripts/port_buffer_check.tcl`), and the same check with one buffer moved 100 um and with one resized, which must both fail |
 | `make clock-estimate`, `clock-estimate-old` | the clock tree stage's estimate of `clk_video` against the routed tree, within 0.1 ns at the slow corner (`scripts/clock_estimate.sh`), and the same with release 1.x's clock wire values, which must fail |
 | `make clock-net-lengths` | each clock net's Steiner against routed length on the release's final database (`scripts/clock_net_lengths.tcl`), for tracing the clock estimate |
