@@ -1056,12 +1056,12 @@ spare input floats, no spare output drives a net and every spare is on its suppl
 
 From release 2.0 every SRAM input and every cell input that an SRAM output drives has an antenna
 diode (``sg13g2_antennanp``) of its own beside it. The router's antenna check reads the macros'
-abstracts, which hold neither the metal nor the gates inside a macro, and the kit's rule counts a
-driver or a diode only from the metal layer that joins it to the net. A net that reaches an SRAM
-input over a higher metal than its driver is therefore unprotected on the layers below, where the
-macro's own wire already takes a ratio of up to 82 of the limit of 200 (``ANTENNAMAXAREACAR`` of
-``A_ADDR[7]`` and ``B_ADDR[7]`` of the two-port macro's LEF). On an SRAM output the driver
-lies inside the macro, so the cell inputs that it drives are protected only by their own diodes.
+abstracts, not the wires and gates inside a macro, and the kit's rule counts a driver or a diode
+only from the metal layer that joins it to the net. Where an SRAM input's driver joins the net only
+above some layer, the input is unprotected on that layer and those below, and the macro's own wire
+already takes a ratio of up to 82 of the limit of 200 there (``ANTENNAMAXAREACAR`` of ``A_ADDR[7]``
+and ``B_ADDR[7]`` of the two-port macro's LEF). On an SRAM output the driver lies inside the macro,
+so the cell inputs that it drives are protected only by their own diodes.
 
 The diodes are placed before global routing at their pins, an SRAM pin's diode outside the macro's
 10 um keep-out, and legalized onto the nearest free sites. A diode counts as a pin's when it lies

@@ -26,17 +26,17 @@ video reset (design review C13, `runs/input-rules.rst`). Its layout has an
 antenna diode beside every SRAM input and every cell input that an SRAM
 output drives (`runs/sram-antennas.rst`). Its sign-off, run 27s (`make
 signoff SIGNOFF_FLAGS=--record` at commit e1998f5 on the database that run
-27 built there), ends with SIGNOFF OPEN. 28 checks pass, among them DRC with no marker of the
-kit's 862 rules and the goals, which hold the first background beat at 15
-cycles against 16. The one open item is the parasitics check's extraction,
-which splits the routed tie net of spare group 51 in two and is listed in
-`signoff/pending` as a fault of the command (`tool:`). `make handoff`
-passed, and every own check but one. The strict antenna check finds no SRAM
-pin or SRAM load over the kit's ratio of 200, and one cell input, of the
-hold buffer `hold14728`, at 200.9, which `signoff/pending` lists as a miss.
-Release 2.0 is not signed off. Release 1.1 (run 19) remains the signed-off
-release. It keeps the RTL of commit f3e4051 and misses the latency goal
-that the limits now hold (first background beats 37 cycles), as
+27 built there), ends with SIGNOFF OPEN. 28 checks pass, among them DRC with
+no marker of the kit's 862 rules and the goals, which hold the first
+background beat at 15 cycles against 16. The one open item is the parasitics
+check's extraction, which splits the routed tie net of spare group 51 in two
+and is listed in `signoff/pending` as a fault of the command (`tool:`).
+`make handoff` passed, and every own check but one. The strict antenna check
+finds no SRAM pin or SRAM load over the kit's ratio of 200, and one cell
+input, of the hold buffer `hold14728`, at 200.9, which `signoff/pending`
+lists as a miss. Release 2.0 is not signed off. Release 1.1 (run 19) remains
+the signed-off release. It keeps the RTL of commit f3e4051 and misses the
+latency goal that the limits now hold (first background beats 37 cycles), as
 `signoff/pending` lists.
 
 Release 2.0 (`runs/release-2.0.rst`) is placed and routed anew, from the
